@@ -193,3 +193,271 @@ clock before it clears its end. The minimum reset length of 320 ns covers a
 format switch of the clock mux (about 6 cycles of clk_a and clk_b with
 clk_core stopped), three clk_core cycles to see the flag, and the reset
 synchronizers.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Drives
+   * - clk_a
+     - port, SoC PLL A
+     - 12.5 ns
+     - clock mux, format A
+   * - clk_b
+     - port, SoC PLL B
+     - 15.625 ns
+     - clock mux, format B
+   * - clk_core
+     - glitch-free mux of clk_a and clk_b, then the scan mux
+     - as selected
+     - every core register, every SRAM port but the rewrite-list read ports
+   * - clk_fab
+     - port, SoC fabric, then its own scan mux
+     - 20 ns
+     - svs_host, the host ends of the crossings, rewrite-list read ports
+   * - clk_scan
+     - port, tester
+     - 50 ns
+     - every register in shift, through the two scan muxes
+
+The glitch-free mux has one synchronizer and one sdlclkp gate per side. A side
+enables only once the other side's enable is off, so clk_core stops for a few
+cycles during a switch and never carries a short pulse. The gated clocks are
+ORed and pass the scan mux. The format register sits in svs_cmd and only the
+core reset clears it, so a host reset never moves the clock. A FORMAT command
+waits for the scan to end, changes the register, and waits until the new side
+reports its enable before the next command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks timed
+     - Case analysis
+   * - func_a (main)
+     - clk_a, clk_fab; clk_b on the mux's B side only
+     - test_mode 0, scan_en 0, u_clock_mux.u_gate_b/GCLK 0
+   * - func_b
+     - clk_b, clk_fab; clk_a on the mux's A side only
+     - test_mode 0, scan_en 0, u_clock_mux.u_gate_a/GCLK 0
+   * - shift
+     - clk_scan; clk_a and clk_b on the mux sides only
+     - test_mode 1, scan_en 1
+
+The case analysis sits after each gate, so the gates' own clock-gating checks
+are timed in both functional modes. The flow repairs with one SDC that times
+func_a with scan_en and test_mode left free, so shift paths get hold repair
+too.
+
+Resets
+~~~~~~
+
+Both resets are active low and asserted asynchronously, and each passes a
+reset synchronizer (u_core_reset, u_fab_reset) that releases on its own clock.
+rst_core_n also clears the mux's enable synchronizers, so clk_core stops and
+restarts in format A two clk_a cycles after the reset ends. The crossing ends
+are cleared synchronously by the alive flags described under Clocks and
+crossings, never by the other side's reset directly (review case R2-1).
+
+The minimum low time of both resets is 320 ns, 16 clk_fab cycles. The worst
+case is a reset of the host side that falls while the mux is switching: clk_core
+stops for up to three cycles of each functional clock (37.5 ns and 46.9 ns),
+the core then needs up to three cycles (46.9 ns in format B) to see the
+synchronized fab_alive fall, and fab_alive only rises two clk_fab cycles
+(40 ns) after the reset ends. That adds to 171 ns, and 320 ns leaves room for
+the reset synchronizers. A core reset of the same length gives the host side
+more than three clk_fab cycles to see core_alive fall.
+
+The SRAM contents are not kept through rst_core_n. The assertion is
+asynchronous to the macros' clocks, so an access in flight can write a wrong
+word (review case R2-2). The map and histograms are cleared by the sweep that
+starts when the reset ends, and START is refused until the table is written
+again. Commands that touch the map or the histograms wait for that sweep
+(review case R2-5).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Use
+     - Port 0 (RW)
+     - Port 1 (R)
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - u_map.u_bank0 .. 3
+     - map window, 16 sectors a word
+     - merge write, clk_core
+     - update and dump read, clk_core
+   * - sky130_sram_2kbyte_1rw1r_32x512_8
+     - u_rewrite.u_list0, 1
+     - rewrite lists
+     - scheduler write, clk_core
+     - host drain, clk_fab
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - u_grade.u_thresholds
+     - zone thresholds and sync pattern
+     - host write, clk_core
+     - classifier and pattern load, clk_core
+   * - sky130_sram_1kbyte_1rw1r_32x256_8
+     - u_grade.u_histogram
+     - burst-amplitude histograms
+     - merge write, clk_core
+     - update and dump read, clk_core
+
+Map entry (track index t, sector s) is in bank t[1:0], word {t[5:2], s[8:4]},
+bits 2 s[3:0] + 1 and 2 s[3:0]. The four banks are accessed together only by
+the clear sweep.
+
+Half-cycle read
+~~~~~~~~~~~~~~~
+
+The kit model returns read data 3 ns after the falling edge, and the wrapper
+registers it at the next rising edge. In format A that leaves half a period,
+6.25 ns. The falling edge arrives about 0.5 ns late because the mux cells
+stretch the high phase (1.55 ns falling against 1.06 ns rising through
+sdlclkp, OR and scan mux). We budget the read at the model's 3 ns, not the
+typical Liberty's 0.4 ns, so::
+
+    6.25 - 0.50 (duty) - 3.00 x 1.10 (read, derated) - 0.40 (uncertainty)
+         - 0.46 (setup) - 0.60 (dout wire and input slew) = 0.99 ns
+
+The register sits at the macro's dout pins on the macro's own clock branch, so
+skew between them is small. Figures that rest on the typical-only SRAM view
+are estimates.
+
+Map update loop
+~~~~~~~~~~~~~~~
+
+An update reads its word on port 1 in cycle 0, the wrapper registers it at
+edge 1, the merge stage selects and merges in cycle 1, the merged word is
+registered at edge 2 and written on port 0 with edge 3. The kit model writes at
+the falling edge after edge 3, which is the same instant at which an update
+read at edge 3 samples the array. So an update must take the word from the
+pipeline, not the array, when any of the three updates before it hit the same
+word: those three are in the merged register and two write-behind registers.
+The address compares are made in cycle 0, one cycle ahead, so the merge stage
+holds a 4:1 select (about 1.2 ns), the 16:1 field select (2.4 ns), the 2-bit
+maximum (0.5 ns) and the field insert (0.6 ns). With clock-to-Q, setup,
+uncertainty and 5% derate the loop takes about 7 ns of the 12.5 ns, so one
+update a cycle is kept, including back-to-back updates to one word. The
+histogram counters use the same pipeline with a 32-bit saturating increment
+in place of the maximum.
+
+Correlator stage depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each phase sums SYNC_LEN conditionally negated 9-bit terms. A carry-save tree
+of 3:2 compressors reduces n rows to two in the number of levels at which the
+sequence 2, 3, 4, 6, 9, 13, 19, 28, 42, 63 first reaches n, so 32 rows take
+eight levels and 48 take nine. A stage that carries the sample fan-out costs::
+
+    0.69 (clock-to-Q) + 0.33 (fan-out buffer) + 0.26 (negation)
+      + 6 x 1.24 (full adders) + 0.46 (setup) = 9.18 ns, x 1.05 = 9.64 ns
+
+plus 0.40 ns of uncertainty, so six levels fit and eight (12.22 ns, design
+review DR-8) do not. The first stage takes six levels, leaving four rows at
+SYNC_LEN = 32 and six at 48. The second stage takes the remaining two or three
+levels and a prefix final adder, and the third compares the eight sums with the
+threshold and finds the largest. That holds for every SYNC_LEN from 24 to 48.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 48% starting utilization, standard-cell
+area of the synthesized netlist plus macro area over core area, as OpenROAD
+computes it. The macros take 4 x 284,540 + 2 x 284,540 + 2 x 190,713 um2,
+2.089 mm2. With the planned 0.45 mm2 of cells::
+
+    core area = (2.089 + 0.45) / 0.48 = 5.29 mm2
+    width = sqrt(1.5 x 5.29) = 2.82 mm, height = 1.88 mm
+
+The trial synthesis gives the real cell area, and the outline is fixed from
+it at RTL freeze.
+
+Every macro has pins on all four edges, so none is placed against the core
+edge or another macro. Port 0 pins are on the south and west edges, port 1 on
+the north and east, but two addr1 bits of the 512x32 and four addr1 bits and
+clk0 of the 256x32 are on the south edge. Channels that carry a data bus are
+at least 60 um wide and the others at least 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west, about 770 um wide, lower two thirds
+     - sample input registers at the west pins, svs_front, svs_sync, svs_burst, wr_inhibit at the west edge, kept below about y = 1.1 mm
+   * - centre column, about 560 um wide
+     - svs_grade between the thresholds macro (north) and the histogram macro (south)
+   * - east, lower two thirds
+     - map banks in a 2x2 cluster around an east-west channel, upper row flipped (MX) so all dout1 edges face the channel with the read registers and the update pipeline
+   * - east, upper third
+     - the two list macros, dout1 facing north toward the host logic, svs_rewrite below them
+   * - north edge
+     - svs_host and the host ends of the crossings
+   * - south edge, about x = 1.3 mm
+     - clock pins and the clock mux
+
+Signals use met1 to met4. Met5 carries only the grid.
+
+Clock trees
+-----------
+
+There is one tree for clk_core and one for clk_fab. The insertion-delay limit
+of 3.5 ns from the clock port through the mux, at the slow corner with OCV, is
+the tightest clock target. With the clock pins and the mux at x = 1.3 mm on
+the south edge and the west logic kept low, the farthest core sinks (the
+rewrite scheduler and the east end of the map cluster) are 2.2 to 2.4 mm away.
+A buffered met3 trunk with OCV takes about 0.78 ns a millimetre, so:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - port to mux
+     - 0.30 ns
+   * - mux cells (sdlclkp, OR, scan mux), rising
+     - 1.06 ns
+   * - tree with one functional clock gate
+     - 1.90 ns
+   * - margin
+     - 0.20 ns
+   * - total
+     - 3.46 ns
+
+The tree is tried on the first placement, and the floorplan is changed if it
+misses. The trunk runs on met3 and met4 with a non-default rule, and each
+SRAM's read registers hang on the same branch as the SRAM. Skew must stay
+within 0.6 ns per domain in every mode, macro clock pins counted. Insertion
+and skew are measured from the clock ports by our own script, because the
+sign-off command counts registers only.
+
+Power grid
+----------
+
+Met4 straps run over the rows and met5 straps across the whole block. The
+macros join the grid through their met4 supply pins. The SoC feeds the block
+at the met5 strap ends on the west and east edges, and those points are the
+sources of the IR analysis. Each SRAM is taken as 6 mW. The static drop limit
+is 3% on each rail.
+
+Scan
+----
+
+Full scan covers every register behind the two scan muxes, in eight chains on
+scan_in[7:0] and scan_out[7:0]. Each chain stays within one functional domain
+and is stitched by location. No chain ends on the first stage of a
+synchronizer. The mux's enable synchronizers on clk_a and clk_b stay out of
+the chains, because they are clocked ahead of the scan mux. Functional clock
+gates are sdlclkp cells with SCE on scan_en. In test mode the reset
+synchronizers pass their reset ports straight through, so their stages can
+sit in the chains (DR-5), and the tester holds both resets high in shift.
