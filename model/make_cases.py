@@ -1,0 +1,398 @@
+#!/usr/bin/env python3
+"""Writes the generated test cases under tests/cases/ from the reference model."""
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import svs_model as model
+from svs_model import Segment, Scenario, Wedge, Xorshift
+
+CASES_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+PATTERN = 0xF696C8D16ED3
+MARK_AMPLITUDE = 18
+PERIOD_NS = (12.5, 15.625)
+FAB_NS = 20.0
+
+# the standard zone thresholds: a burst written at amplitude a measures about 4.65 a
+STANDARD = model.thresholds_word(amp_bad=20, amp_marg=36, pes_marg=12, pes_bad=24)
+
+
+def corr_threshold(sync_len):
+    # halfway between the sidelobes (about 0.45 of the peak) and the peak
+    return 5 * sync_len * MARK_AMPLITUDE // 4
+
+
+def registers(sync_len, **values):
+    settings = {
+        "OFFSET": 0,
+        "CORR_THRESHOLD": corr_threshold(sync_len),
+        "WEDGE_WORDS": 40,
+        "WINDOW_WORDS": 2,
+        "MAP_BASE": 0,
+        "ZONE_SHIFT": 2,
+        "REASSIGN_LEN": 8,
+    }
+    settings.update(values)
+    packets = [model.reg_write(name, value) for name, value in settings.items()]
+    return packets, settings
+
+
+def table(zones):
+    words = list(zones) + [PATTERN & 0xFFFFFFFF, PATTERN >> 32]
+    return model.table_write(0, words)
+
+
+def settle(packets, fmt, reset=False, words_out=0):
+    """Cycles of the segment's clock to let the packets before a scan act.
+
+    Every beat in or out is given two clk_fab cycles, plus 2 us for the
+    crossings and a format switch, plus the 512-cycle clear sweep after a reset."""
+    beats = sum(len(packet.words) for packet in packets) + words_out
+    cycles = math.ceil((2 * FAB_NS * beats + 2000.0) / PERIOD_NS[fmt])
+    return cycles + (640 if reset else 0)
+
+
+# wedge scripts, one letter a wedge
+
+def script_wedges(track, first_sector, script, rng, jitter=4, sector_step=1):
+    wedges = []
+    sector = first_sector
+    for letter in script:
+        wedges.append(Wedge(track, sector, bursts_for(letter, rng),
+                            jitter=rng.between(-jitter, jitter),
+                            corrupt={"x": "flip", "d": "dropout"}.get(letter)))
+        sector = (sector + sector_step) % model.SECTORS
+    return wedges
+
+
+def bursts_for(letter, rng):
+    def level(low, high):
+        return rng.between(low, high)
+
+    if letter == "g":
+        return tuple(level(10, 11) for _ in range(4))
+    if letter == "h":
+        value = level(15, 17)
+        return (value, value, value, value)
+    if letter == "m":
+        return tuple(level(6, 7) for _ in range(4))
+    if letter == "p":
+        return (13, 10, level(10, 11), level(10, 11))
+    if letter == "b":
+        return tuple(level(3, 4) for _ in range(4))
+    if letter == "q":
+        return (level(10, 11), level(10, 11), 15, 9)
+    return (10, 10, 10, 10)
+
+
+class ScanWriter:
+    def __init__(self, name, sync_len, settings, seed):
+        self.name = name
+        self.sync_len = sync_len
+        self.settings = settings
+        self.writer = model.WaveformWriter(PATTERN, sync_len, offset=settings["OFFSET"],
+                                           mark_amplitude=MARK_AMPLITUDE, noise_seed=seed)
+
+    def write(self, wedges, lead_words=4, trail_words=32):
+        wedge_words = self.settings["WEDGE_WORDS"]
+        words, marks = self.writer.write_scan(wedges, wedge_words, lead_words, trail_words)
+        records = model.decode_scan(words, self.settings, PATTERN, self.sync_len)
+        model.check_written(wedges, marks, records, self.name)
+        return words, lead_words + len(wedges) * wedge_words
+
+    def slot_end(self, wedge_index, lead_words=4):
+        return lead_words + wedge_index * self.settings["WEDGE_WORDS"]
+
+
+def grades_script(rng, count, bad_runs, marks_lost):
+    """Good and marginal wedges with bad runs and lost marks at the given places."""
+    script = [rng.choice("gggggghmp") for _ in range(count)]
+    for start, length in bad_runs:
+        for index in range(start, start + length):
+            script[index] = rng.choice("bbq")
+    for index in marks_lost:
+        script[index] = rng.choice("xd")
+    return "".join(script)
+
+
+# cases
+
+def workload(sync_len):
+    scenario = Scenario("workload", sync_len)
+    rng = Xorshift(11)
+    setup, settings = registers(sync_len, OFFSET=3, MAP_BASE=16, ZONE_SHIFT=3, REASSIGN_LEN=8)
+    writer = ScanWriter("workload", sync_len, settings, seed=101)
+    zones = [STANDARD] * 16
+
+    # scan 0: tracks 20 and 21, with short and reassign runs and four lost marks
+    wedges = script_wedges(20, 100, grades_script(rng, 40, [(5, 1), (12, 3), (20, 9), (33, 2)], [17, 30]), rng)
+    wedges += script_wedges(21, 500, grades_script(rng, 24, [(4, 14)], [2, 9]), rng)
+    words, wedge_end = writer.write(wedges)
+    phase0 = setup + [table(zones), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    # scan 1: a run of 70 on track 22, wedges outside the window, map update burst
+    script = grades_script(rng, 200, [(10, 70), (100, 4), (130, 12), (170, 1)], [40, 115, 150, 185])
+    wedges = script_wedges(22, 0, script[:120], rng)
+    wedges += script_wedges(200, 7, script[120:126], rng)
+    wedges += script_wedges(23, 490, script[126:180], rng)
+    wedges += script_wedges(15, 300, script[180:186], rng)
+    wedges += script_wedges(79, 20, script[186:], rng)
+    words, wedge_end = writer.write(wedges)
+    phase1 = [model.start()]
+    burst = update_burst(rng)
+    scenario.add(Segment(phase1 + burst, words, settle(phase1, 0), wedge_end))
+
+    scenario.final_packets = [model.map_dump(0, 64), model.hist_dump(), model.status()]
+    return scenario
+
+
+def update_burst(rng):
+    """Four MAP_UPDATE packets in merge mode, 8,448 updates over the whole window."""
+    packets = []
+    for grade in (1, 2, 1, 3):
+        updates = []
+        while len(updates) < 2112:
+            kind = rng.below(8)
+            index = rng.below(16) if grade == 3 else rng.below(64)
+            word = rng.below(32)
+            if kind == 0:
+                # every field of one word, in a shuffled order
+                fields = list(range(16))
+                for position in range(15, 0, -1):
+                    other = rng.below(position + 1)
+                    fields[position], fields[other] = fields[other], fields[position]
+                updates.extend((index, 16 * word + field) for field in fields)
+            elif kind in (1, 2, 3):
+                # two fields of one word, kind - 1 other updates between them
+                between = [(rng.below(64), rng.below(512)) for _ in range(kind - 1)]
+                updates.append((index, 16 * word + rng.below(16)))
+                updates.extend(between)
+                updates.append((index, 16 * word + rng.below(16)))
+            elif kind == 4:
+                entry = (index, rng.below(512))
+                updates.extend([entry, entry])
+            else:
+                updates.append((index, rng.below(512)))
+        packets.append(model.map_update(updates[:2112], grade=grade))
+    return packets
+
+
+def post_reset(sync_len):
+    scenario = Scenario("post_reset", sync_len)
+    rng = Xorshift(23)
+    setup, settings = registers(sync_len, OFFSET=-2, WEDGE_WORDS=44, WINDOW_WORDS=3,
+                                MAP_BASE=40, ZONE_SHIFT=2, REASSIGN_LEN=3)
+    writer = ScanWriter("post_reset", sync_len, settings, seed=202)
+
+    # set mode right after the reset waits for the clear sweep
+    early = model.map_update([(2, 0), None, (2, 5), (2, 6), (3, 100), (2, 19)], set_mode=True, grade=1)
+    wedges = script_wedges(42, 0, "gghgmpgbbbqgxgggmggg", rng)
+    words, wedge_end = writer.write(wedges)
+    phase0 = [early] + setup + [table([STANDARD] * 16), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    late = model.map_update([(2, 7), (2, 8)], set_mode=True, grade=0)
+    scenario.final_packets = [late, model.map_dump(0, 4), model.hist_dump(), model.status()]
+    return scenario
+
+
+def mux(sync_len):
+    scenario = Scenario("mux", sync_len)
+    rng = Xorshift(31)
+    setup, settings = registers(sync_len, OFFSET=1, MAP_BASE=24, ZONE_SHIFT=3)
+    writer = ScanWriter("mux", sync_len, settings, seed=303)
+    zones = [STANDARD] * 16
+
+    wedges = script_wedges(30, 0, grades_script(rng, 40, [(8, 3), (25, 10)], [16]), rng)
+    words, wedge_end = writer.write(wedges)
+    phase0 = setup + [table(zones), model.start(), model.format_select(1)]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    wedges = script_wedges(31, 200, grades_script(rng, 40, [(3, 2), (20, 12)], [30]), rng)
+    words, wedge_end = writer.write(wedges)
+    phase1 = [model.start()]
+    scenario.add(Segment(phase1, words, settle(phase1, 1), wedge_end))
+
+    wedges = script_wedges(32, 505, grades_script(rng, 40, [(5, 9), (30, 1)], [12]), rng)
+    words, wedge_end = writer.write(wedges)
+    phase2 = [model.format_select(0), model.start()]
+    scenario.add(Segment(phase2, words, settle(phase2, 0), wedge_end))
+
+    scenario.final_packets = [model.map_dump(0, 16), model.hist_dump(), model.status()]
+    return scenario
+
+
+def fab_reset_scan_b(sync_len):
+    scenario = Scenario("fab_reset_scan_b", sync_len)
+    rng = Xorshift(41)
+    setup, settings = registers(sync_len, WEDGE_WORDS=42, MAP_BASE=48, ZONE_SHIFT=4)
+    writer = ScanWriter("fab_reset_scan_b", sync_len, settings, seed=404)
+
+    # no bad wedge and no lost mark, so no rewrite list is due
+    script = "".join(rng.choice("ggghmp") for _ in range(60))
+    wedges = script_wedges(50, 480, script[:30], rng)
+    wedges += script_wedges(51, 0, script[30:56], rng)
+    wedges += script_wedges(300, 9, script[56:], rng)
+    words, wedge_end = writer.write(wedges)
+    phase0 = setup + [table([STANDARD] * 16), model.format_select(1), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 1, reset=True), wedge_end))
+
+    scenario.final_packets = [model.map_dump(0, 8), model.hist_dump()]
+    return scenario
+
+
+def table_rewrite(sync_len):
+    scenario = Scenario("table_rewrite", sync_len)
+    rng = Xorshift(53)
+    setup, settings = registers(sync_len, WEDGE_WORDS=44, MAP_BASE=0, ZONE_SHIFT=2, REASSIGN_LEN=5)
+    writer = ScanWriter("table_rewrite", sync_len, settings, seed=505)
+
+    # one amplitude script for all three scans, so only the table and zone shift differ
+    script = "gmmgbgghgppgmgqgbbbgmgghmgpggbgmmghg"
+    strict = model.thresholds_word(amp_bad=30, amp_marg=45, pes_marg=4, pes_bad=12)
+    lenient = model.thresholds_word(amp_bad=5, amp_marg=10, pes_marg=40, pes_bad=60)
+    tight_pes = model.thresholds_word(amp_bad=12, amp_marg=20, pes_marg=2, pes_bad=5)
+    first = [STANDARD] * 16
+    second = list(first)
+    second[1] = strict
+    second[2] = lenient
+
+    def scan_words(track, seed):
+        wedges = script_wedges(track, 64, script, Xorshift(seed), jitter=5)
+        return writer.write(wedges)
+
+    words, wedge_end = scan_words(4, 1)
+    phase0 = setup + [table(first), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    # scan 2 reads zone 1 with the new shift, and the zone 1 word is rewritten behind its START
+    settings["ZONE_SHIFT"] = 3
+    words, wedge_end = scan_words(8, 2)
+    before = [table(second), model.reg_write("ZONE_SHIFT", 3), model.map_dump(4, 2), model.hist_dump()]
+    phase1 = before + [model.start(), model.table_write(1, [tight_pes]),
+                       model.map_dump(8, 2), model.hist_dump()]
+    scenario.add(Segment(phase1, words, settle(before + [model.start()], 0, words_out=65 + 257), wedge_end))
+
+    words, wedge_end = scan_words(12, 3)
+    phase2 = [model.start()]
+    scenario.add(Segment(phase2, words, settle(phase2, 0, words_out=65 + 257), wedge_end))
+
+    scenario.final_packets = [model.map_dump(0, 16), model.hist_dump(), model.status()]
+    return scenario
+
+
+def errors(sync_len):
+    scenario = Scenario("errors", sync_len)
+    rng = Xorshift(61)
+    bad = [
+        model.start(10),
+        model.raw_packet([model.TABLE_WRITE << 24], "TABLE_WRITE header alone"),
+        model.start(10),
+        model.raw_packet([model.REG_WRITE << 24], "REG_WRITE header alone"),
+        model.raw_packet([model.REG_WRITE << 24, 5, model.STATUS << 24], "REG_WRITE two words"),
+        model.raw_packet([model.REG_WRITE << 24 | 0x07, 1], "REG_WRITE address 7"),
+        model.raw_packet([model.REG_WRITE << 24 | 0x80, 1], "REG_WRITE address 0x80"),
+        model.raw_packet([model.MAP_UPDATE << 24 | 2], "MAP_UPDATE header alone"),
+        model.raw_packet([0x00000000], "opcode 0x00"),
+        model.raw_packet([0x0B000000, model.STATUS << 24, model.START << 24 | 16], "opcode 0x0B"),
+        model.raw_packet([0x7F000000], "opcode 0x7F"),
+        model.raw_packet([0xFE000000, model.REG_WRITE << 24, 5], "opcode 0xFE"),
+        model.raw_packet([model.STATUS << 24, 0], "STATUS with a word"),
+        model.raw_packet([model.FORMAT << 24 | 1, 0], "FORMAT with a word"),
+        model.status(),
+    ]
+    setup, settings = registers(sync_len, OFFSET=-1, WEDGE_WORDS=41, MAP_BASE=0)
+    writer = ScanWriter("errors", sync_len, settings, seed=606)
+    wedges = script_wedges(6, 250, "ggbbgmgxggqgpggh", rng)
+    words, wedge_end = writer.write(wedges)
+    phase0 = bad + setup + [table([STANDARD] * 16), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True, words_out=9), wedge_end))
+
+    scenario.final_packets = [model.map_dump(6, 1), model.hist_dump(), model.status()]
+    return scenario
+
+
+def errors_lists(sync_len):
+    scenario = Scenario("errors_lists", sync_len)
+    scenario.hold_lists = True
+    rng = Xorshift(67)
+    setup, settings = registers(sync_len, WEDGE_WORDS=40, MAP_BASE=0, REASSIGN_LEN=0)
+    writer = ScanWriter("errors_lists", sync_len, settings, seed=707)
+
+    # every wedge bad on every second sector: one entry a wedge, 16 more than two lists hold
+    all_bad = model.thresholds_word(amp_bad=255, amp_marg=255, pes_marg=255, pes_bad=255)
+    wedges = script_wedges(3, 0, "g" * 1040, rng, sector_step=2)
+    words, wedge_end = writer.write(wedges)
+    phase0 = setup + [table([all_bad] * 16), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    scenario.final_packets = [model.map_dump(3, 1), model.status()]
+    return scenario
+
+
+def backpressure(sync_len):
+    scenario = Scenario("backpressure", sync_len)
+    rng = Xorshift(71)
+    setup, settings = registers(sync_len, WEDGE_WORDS=42, MAP_BASE=0, ZONE_SHIFT=2)
+    writer = ScanWriter("backpressure", sync_len, settings, seed=808)
+
+    # tracks 32 to 39 are filled by the host before the scan and dumped during it
+    filled = [(32 + rng.below(8), rng.below(512)) for _ in range(600)]
+    preload = [model.map_update(filled[:300], grade=2),
+               model.map_update(filled[300:], set_mode=True, grade=1)]
+
+    # every wedge after the first 30 has a lost mark, so no histogram counter moves while the dumps run
+    wedges = script_wedges(10, 0, grades_script(rng, 30, [(4, 3), (14, 10)], [20]), rng)
+    wedges += script_wedges(10, 30, "".join(rng.choice("xd") for _ in range(40)), rng)
+    words, wedge_end = writer.write(wedges)
+    split = writer.slot_end(32)
+    phase0 = preload + setup + [table([STANDARD] * 16), model.start()]
+    scenario.add(Segment(phase0, words[:split], settle(phase0, 0, reset=True), split))
+    phase1 = [model.map_dump(32, 8), model.hist_dump()]
+    scenario.add(Segment(phase1, words[split:], 0, wedge_end - split, continues=True))
+
+    scenario.final_packets = [model.map_dump(0, 64), model.hist_dump(), model.status()]
+    return scenario
+
+
+CASES = [workload, post_reset, mux, fab_reset_scan_b, table_rewrite, errors, errors_lists, backpressure]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sync-len", type=int, default=model.SYNC_LEN)
+    parser.add_argument("--output", default=CASES_FOLDER)
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    arguments = parser.parse_args()
+    if not 24 <= arguments.sync_len <= 48:
+        parser.error("SYNC_LEN must be 24 to 48")
+
+    for build in CASES:
+        if arguments.cases and build.__name__ not in arguments.cases:
+            continue
+        scenario = build(arguments.sync_len)
+        result = model.run_scenario(scenario)
+        model.write_case(result, os.path.join(arguments.output, scenario.name))
+        print(summary(scenario.name, result))
+
+
+def summary(name, result):
+    block = result.block
+    grades = [0, 0, 0, 0]
+    for record in block.records:
+        grades[record.grade] += 1
+    return ("%-17s %6d words %5d beats in %6d beats out  records %4d  grades %s  unmatched %d  "
+            "host updates %d  dropped %d" % (name, len(result.samples), len(result.host),
+                                              len(result.expected), len(block.records), grades,
+                                              len(block.unmatched_lines), block.host_updates,
+                                              block.dropped))
+
+
+if __name__ == "__main__":
+    main()
