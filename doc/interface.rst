@@ -236,7 +236,8 @@ Map window
 The map holds a 2-bit grade for each of 64 tracks x 512 sectors. A wedge with
 MAP_BASE <= T <= MAP_BASE + 63 updates map entry (T - MAP_BASE, S). Other
 wedges update no map entry and are counted in status. A classifier update
-merges: the entry becomes the larger of its old grade and the new one.
+merges: the entry becomes the larger of its old grade and the new one. An
+unmatched wedge inside the window updates its entry with grade 3.
 
 The map is dumped as 32 words a track. Word w of a track holds sectors 16w to
 16w + 15, sector 16w + i in bits 2i+1:2i.
@@ -244,7 +245,7 @@ The map is dumped as 32 words a track. Word w of a track holds sectors 16w to
 Histograms
 ~~~~~~~~~~
 
-Each matched wedge adds one to histogram counter 16 x zone + bin, with
+Each matched wedge, inside the map window or not, adds one to histogram counter 16 x zone + bin, with
 bin = min(15, mean >> 4) and mean = (A + B + C + D) >> 2. Counters are 32
 bits and stop at 2^32 - 1.
 
@@ -253,8 +254,8 @@ Rewrite lists
 
 A run is a sequence of wedge records, in scan order, with grade 2 or 3, on one
 track, with consecutive sectors (sector 511 is followed by 0). A run ends at a
-record that breaks any of these, at 64 wedges, or at the end of the scan, and
-then becomes one entry:
+record that breaks any of these, as soon as it reaches 64 wedges, or at the
+end of the scan, and then becomes one entry:
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +351,9 @@ A packet whose length does not fit its opcode is malformed: it is counted in
 status and has no effect, except that the words of a MAP_UPDATE or TABLE_WRITE
 before the error have taken effect. A header with an unknown opcode is counted
 and its packet discarded up to tlast. Fixed-length commands act only when the
-beat that completes them carries tlast.
+beat that completes them carries tlast. A FORMAT, START, STOP, MAP_DUMP,
+HIST_DUMP, STATUS or CLEAR with payload words, and a MAP_UPDATE or
+TABLE_WRITE with none, is malformed.
 
 Commands act in stream order. A command that waits holds every command behind
 it in the command FIFO, and s_axis_tready falls when that FIFO is full. So a
@@ -363,7 +366,7 @@ Packets out
 -----------
 
 Every output packet starts with a header word: type in bits 31:24 and the
-payload length in words in bits 15:0. m_axis_tlast marks its last word.
+payload length in words in bits 15:0, the other bits zero. m_axis_tlast marks its last word.
 
 .. list-table::
    :header-rows: 1
@@ -449,8 +452,8 @@ The table is the 256-word thresholds macro. Words 0 to 15 are the zone
 thresholds. Words 16 and 17 hold the expected sync pattern, bit k of the
 pattern in bit k of word 16 (k < 32) or bit k - 32 of word 17. The pattern
 is copied into registers when a scan starts. The table is valid once a
-TABLE_WRITE has completed after rst_core_n. A START while it is not valid is
-rejected and counted.
+TABLE_WRITE with at least one data word has completed after rst_core_n. A
+START while it is not valid is rejected (not held) and counted.
 
 Status
 ------
@@ -477,7 +480,7 @@ Status
    * - 7
      - register values: OFFSET (5:0), WINDOW_WORDS (10:8), ZONE_SHIFT (15:12), REASSIGN_LEN (22:16), SYNC_LEN (29:24)
 
-Word 1 to 3 are cleared by START.
+Words 1 to 3 and the lock bit are cleared by START.
 
 Meeting requests
 ----------------
