@@ -274,6 +274,7 @@ end of the scan, and then becomes one entry:
 Entries go into the list being filled. A list is handed to the host side when
 it holds 512 entries, and at the end of a scan if it holds any. The handed
 list is sent out as a REWRITE_LIST packet and then returns to the scheduler.
+Lists are handed out alternately, list 0 first after either reset.
 The scheduler fills the other list while one is out. If no list is free, new
 entries are dropped and counted in status. The sample path never stalls.
 
@@ -534,6 +535,6 @@ s_axis_tready is low while either side is in reset and until the crossing
 between them is back. Only rst_fab_n drops m_axis_tvalid before its handshake.
 
 The SRAM contents are not kept through rst_core_n. After rst_core_n ends the
-map and the histograms are cleared by a sweep of 512 cycles, and START waits
+map is cleared by a sweep of 512 cycles and the histograms by one of 256, and START waits
 for a new TABLE_WRITE. wr_inhibit is set by rst_core_n and stays high until a
 scan finds a mark. In test mode the reset ports act directly on every register.
