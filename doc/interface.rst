@@ -398,7 +398,8 @@ rst_fab_n.
 Registers
 ---------
 
-Written by REG_WRITE, read back in STATUS. Reset values apply after rst_core_n.
+Written by REG_WRITE. OFFSET, WINDOW_WORDS, ZONE_SHIFT and REASSIGN_LEN are read
+back in STATUS. Reset values apply after rst_core_n.
 
 .. list-table::
    :header-rows: 1
@@ -527,8 +528,8 @@ Resets
      - host parser and formatter, both ends of every crossing, rewrite lists not yet sent (counted as lost)
      - format, registers, status counters, table, map, histograms
 
-Either reset abandons the command packet in progress and the output packet in
-progress. After rst_core_n alone, the parser discards input up to the next
+Either reset abandons the command packet in progress, the whole commands still
+waiting in the command FIFO, and the output packet in progress. After rst_core_n alone, the parser discards input up to the next
 tlast if a packet was open, and an output packet already started is closed
 with the ABORT word. After rst_fab_n both streams start at a packet boundary.
 s_axis_tready is low while either side is in reset and until the crossing
