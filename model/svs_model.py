@@ -4,7 +4,7 @@ import os
 
 import numpy as np
 
-SYNC_LEN = 32
+SYNC_LEN = 26
 
 # opcodes in
 REG_WRITE = 0x01

@@ -1,7 +1,7 @@
 // Porrima-SVS servo-pattern integrity scanner
 
 module porrima_svs #(
-    parameter int SYNC_LEN = 32
+    parameter int SYNC_LEN = 26
 ) (
     input  logic        clk_a,
     input  logic        clk_b,

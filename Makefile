@@ -1,0 +1,64 @@
+# porrima_svs: model, bench, flow and sign-off entry points
+
+SHELL := /bin/bash
+CONFIG    := signoff/porrima_svs.toml
+NUM_CORES ?= 8
+FLOW       = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
+RESULTS    = build/flow/results/sky130hd/porrima_svs/base
+
+# Checks that CI runs at every landing, in order
+CI_STEPS = model function place early floorplan floorplan-bad
+
+.PHONY: test $(CI_STEPS) cases synth cts clock-report signoff clean
+
+test:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step 2>&1 | tee build/ci/$$step.log; \
+			test $${PIPESTATUS[0]} -eq 0; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model self-check and case regeneration
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/make_cases.py
+
+# Lock, design, bench and mutants on the RTL
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+
+# Flow through placement
+synth:
+	$(FLOW) synth
+
+place:
+	$(FLOW) place
+
+cts:
+	$(FLOW) cts
+
+clock-report:
+	$(FLOW) clock_report
+
+# Constraints and taps on the placed database
+early: place
+	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(NUM_CORES)
+
+# Placed design against the floorplan and scan targets, and the same check on spoiled copies
+floorplan: place
+	$(FLOW) check_floorplan
+
+floorplan-bad: place
+	$(FLOW) check_floorplan_bad
+
+signoff:
+	signoff run $(CONFIG) -j $(NUM_CORES)
+
+clean:
+	rm -rf build/flow build/signoff build/ci
