@@ -20,26 +20,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_a", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "clk_b", "period_ns": 15.625, "target_ns": 15.625},
-    {"port": "clk_fab", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "clk_scan", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk_a",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "clk_b",
+      "period_ns": 15.625,
+      "target_ns": 15.625
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "clk_scan",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fab_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fab_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "porrima_svs_tb",
-    "files": ["tb/porrima_svs_tb.sv"],
+    "files": [
+      "tb/porrima_svs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mux",
+      "+test=backpressure",
+      "+test=table",
+      "+test=errors",
+      "+test=reset_scan",
+      "+test=reset_packets",
+      "+test=reset_lists",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=reset_crossing"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/svs_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_map_updates_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_map_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
