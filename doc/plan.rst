@@ -159,7 +159,12 @@ and ``hist_clear_busy``; ``map_base[15:0]``, ``zone_shift[3:0]``.
 
 svs_cmd to the scan units: ``scan_start`` (pulse), ``scan_active`` (level,
 low ends the scan at once), ``offset``, ``corr_threshold``, ``wedge_words``,
-``window_words``; from svs_sync ``lock`` and ``wr_inhibit``.
+``window_words``, ``wedge_count[15:0]``; from svs_sync ``lock`` and
+``wr_inhibit``. The scan only ends when its last record has been graded, a few
+cycles after svs_sync made it. svs_sync therefore counts the records it makes
+and takes no mark and closes no window once it has made ``wedge_count`` of
+them, so a window that closes unmatched right behind the last wedge adds no
+record.
 
 svs_cmd and svs_rewrite: ``scan_end`` (pulse, after the last record of the
 scan is graded or at STOP, flushes the run and hands over a list),

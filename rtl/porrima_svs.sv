@@ -76,6 +76,7 @@ module porrima_svs #(
     logic [15:0] corr_threshold;
     logic [9:0]  wedge_words;
     logic [2:0]  window_words;
+    logic [15:0] wedge_count;
     logic [15:0] map_base;
     logic [3:0]  zone_shift;
     logic [6:0]  reassign_len;
@@ -124,6 +125,7 @@ module porrima_svs #(
         .corr_threshold (corr_threshold),
         .wedge_words    (wedge_words),
         .window_words   (window_words),
+        .wedge_count    (wedge_count),
         .align_data     (align_data),
         .align_valid    (align_valid),
         .mark           (mark),
@@ -380,6 +382,7 @@ module porrima_svs #(
         .corr_threshold   (corr_threshold),
         .wedge_words      (wedge_words),
         .window_words     (window_words),
+        .wedge_count      (wedge_count),
         .lock             (lock),
         .wr_inhibit       (sync_wr_inhibit),
         .table_write      (table_write),

@@ -38,6 +38,7 @@ module svs_cmd #(
     output logic [15:0] corr_threshold,
     output logic [9:0]  wedge_words,
     output logic [2:0]  window_words,
+    output logic [15:0] wedge_count,
     input  logic        lock,
     input  logic        wr_inhibit,
 
@@ -172,7 +173,8 @@ module svs_cmd #(
     typedef enum logic [1:0] {
         SCAN_IDLE,
         SCAN_LOAD,
-        SCAN_RUN
+        SCAN_RUN,
+        SCAN_DRAIN
     } scan_state_t;
 
     command_state_t command_state;
@@ -452,13 +454,13 @@ module svs_cmd #(
     end
 
     // Scan control
-    logic [15:0] wedge_count;
     logic [15:0] record_count;
     logic [15:0] unmatched_count;
     logic [15:0] outside_count;
     logic        load_armed;
     logic        scan_counting;
     logic        last_record;
+    logic [3:0]  drain_count;
 
     assign scan_counting = (scan_state == SCAN_RUN);
     assign last_record = scan_counting && graded && (record_count + 16'd1 == wedge_count);
@@ -472,15 +474,24 @@ module svs_cmd #(
             pattern_load <= 1'b0;
             load_armed <= 1'b0;
             wedge_count <= 16'd0;
+            drain_count <= 4'd0;
         end else begin
             scan_start <= 1'b0;
             scan_end <= 1'b0;
             pattern_load <= 1'b0;
             load_armed <= (scan_state == SCAN_LOAD);
-            if (act_stop && scan_state != SCAN_IDLE) begin
-                scan_state <= SCAN_IDLE;
+            // A record already in the classifier when STOP acts still reaches
+            // the rewrite scheduler, so the run is flushed only once it has drained.
+            if (act_stop && scan_state != SCAN_IDLE && scan_state != SCAN_DRAIN) begin
+                scan_state <= SCAN_DRAIN;
                 scan_active <= 1'b0;
-                scan_end <= 1'b1;
+                drain_count <= 4'd8;
+            end else if (scan_state == SCAN_DRAIN) begin
+                drain_count <= drain_count - 4'd1;
+                if (drain_count == 4'd0) begin
+                    scan_state <= SCAN_IDLE;
+                    scan_end <= 1'b1;
+                end
             end else if (act_start && table_valid && head_data[15:0] != 16'd0) begin
                 scan_state <= SCAN_LOAD;
                 pattern_load <= 1'b1;

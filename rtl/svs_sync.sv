@@ -22,6 +22,7 @@ module svs_sync #(
   input  logic [15:0] corr_threshold,
   input  logic [9:0]  wedge_words,
   input  logic [2:0]  window_words,
+  input  logic [15:0] wedge_count,
 
   output logic [71:0] align_data,
   output logic        align_valid,
@@ -260,6 +261,22 @@ module svs_sync #(
     window_close <= 11'(wedge_words) + 11'(window_words);
   end
 
+  // Records left in the scan
+  // The scan only ends once its last record is graded, several cycles after we make it, and a
+  // window closing unmatched right behind it would add a record past the wedge count. So we stop
+  // taking marks and closing windows as soon as the wedge count's records are made.
+  logic [15:0] records_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      records_left <= '0;
+    end else if (scan_start) begin
+      records_left <= wedge_count;
+    end else if (rec_valid && records_left != 16'd0) begin
+      records_left <= records_left - 16'd1;
+    end
+  end
+
   // Window decision
   logic        searching;
   logic [10:0] words;
@@ -269,7 +286,7 @@ module svs_sync #(
   logic        close_unmatched;
   logic        closed;
 
-  assign evaluate = peak_valid && scan_active;
+  assign evaluate = peak_valid && scan_active && (records_left != 16'd0);
   assign in_window = words >= window_open && words <= window_close;
   assign accept = evaluate && peak_mark && (searching || in_window);
   assign close_unmatched = evaluate && !searching && !accept && words == window_close;
