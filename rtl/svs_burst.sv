@@ -233,10 +233,16 @@ module svs_burst (
       wedge_matched <= 1'b0;
       wedge_amp <= '0;
     end else begin
+      // Every slice offset is a constant. With result_late in the offset, Yosys reads the
+      // write as a shift by a negative amount, and Verilator simulates that netlist wrongly.
       for (int engine = 0; engine < 2; engine++) begin
         if (result[engine]) begin
           wedge_matched <= 1'b1;
-          wedge_amp[16 * result_late[engine] + 8 * engine +: 8] <= amplitude[engine];
+          if (result_late[engine]) begin
+            wedge_amp[8 * engine + 16 +: 8] <= amplitude[engine];
+          end else begin
+            wedge_amp[8 * engine +: 8] <= amplitude[engine];
+          end
         end
       end
     end
