@@ -9,7 +9,7 @@ RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 # Checks that CI runs at every landing, in order
 CI_STEPS = model function place early floorplan floorplan-bad
 
-.PHONY: test $(CI_STEPS) cases synth cts clock-report signoff clean
+.PHONY: test $(CI_STEPS) cases synth cts clock-report four-state four-state-bad signoff clean
 
 test:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -56,6 +56,13 @@ floorplan: place
 
 floorplan-bad: place
 	$(FLOW) check_floorplan_bad
+
+# Icarus with the kit models: no control output unknown after reset, and the same run with rst_fab_n unknown must fail
+four-state:
+	bash tests/four_state/run.sh
+
+four-state-bad:
+	bash tests/four_state/run.sh --broken
 
 signoff:
 	signoff run $(CONFIG) -j $(NUM_CORES)

@@ -65,16 +65,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mux",
+      "+test=mux +gaps=20",
       "+test=backpressure",
-      "+test=table",
+      "+test=table +gaps=20",
       "+test=errors",
       "+test=reset_scan",
       "+test=reset_packets",
       "+test=reset_lists",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=scan_control +gaps=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -360,8 +360,10 @@ Commands act in stream order. A command that waits holds every command behind
 it in the command FIFO, and s_axis_tready falls when that FIFO is full. So a
 FORMAT, TABLE_WRITE, REG_WRITE or START sent behind a START acts after that
 scan ends, and a MAP_UPDATE, dump or STATUS behind a START acts during the scan.
-STOP acts at once: the scan ends as if its wedge count were reached, and
-wedges whose records are not yet made are not recorded.
+STOP ends the scan as if its wedge count were reached. No record is made
+after it acts, and the records already made are still graded, which takes a
+few cycles, so a STATUS sent right behind STOP can still show the scan
+running.
 
 Packets out
 -----------

@@ -6,6 +6,8 @@ import math
 import os
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import svs_model as model
@@ -361,7 +363,188 @@ def backpressure(sync_len):
     return scenario
 
 
-CASES = [workload, post_reset, mux, fab_reset_scan_b, table_rewrite, errors, errors_lists, backpressure]
+# correlation steering for the threshold cases
+
+def peak_correlation(stored, mark, offset, signs):
+    sync_len = len(signs)
+    x = stored[mark - sync_len - 1:mark + 1] - offset
+    y = x[:-2] + 2 * x[1:-1] + x[2:]
+    return int(np.dot(signs, y))
+
+
+def steer_mark(stored, mark, target, offset, signs, rng):
+    """Nudges the samples of one written mark until C(M) equals the target.
+
+    A raw sample moves C(M) by the sum of the signs it meets through the filter
+    taps (1, 2, 1), so most steps are 2 or 4. The sample just ahead of the mark
+    meets only the first sign, which gives the odd steps."""
+    sync_len = len(signs)
+    weights = {}
+    for position in range(mark - sync_len - 1, mark + 1):
+        weight = 0
+        for tap, factor in ((0, 1), (1, 2), (2, 1)):
+            k = position + tap - (mark - sync_len + 1)
+            if 0 <= k < sync_len:
+                weight += factor * int(signs[k])
+        if weight:
+            weights[position] = weight
+    positions = sorted(weights)
+    for _ in range(4000):
+        error = target - peak_correlation(stored, mark, offset, signs)
+        if error == 0:
+            return True
+        choices = [p for p in positions if abs(weights[p]) <= abs(error)] or positions
+        position = rng.choice(choices)
+        step = 1 if error * weights[position] > 0 else -1
+        if -32 <= stored[position] + step <= 31:
+            stored[position] += step
+    return False
+
+
+def write_steered(writer, wedges, wedge_words, targets, rng, mark_noise=3, lead_words=4, trail_words=32):
+    """Writes a scan like WaveformWriter.write_scan, with random-amplitude noise on
+    every mark and each mark steered to its correlation target (None leaves it)."""
+    slot = wedge_words * 8
+    length = (lead_words + trail_words) * 8 + slot * len(wedges)
+    raw = np.zeros(length, dtype=np.int64)
+    marks = []
+    for index, wedge in enumerate(wedges):
+        mark = lead_words * 8 + index * slot + writer.mark_offset() + wedge.jitter
+        writer.write_wedge(raw, mark, wedge)
+        for k in range(writer.sync_len):
+            raw[mark - writer.sync_len + k] += rng.between(-mark_noise, mark_noise)
+        marks.append(mark)
+    for position in range(length):
+        draw = writer.noise.below(8)
+        if draw == 0:
+            raw[position] += 1
+        elif draw == 1:
+            raw[position] -= 1
+    stored = np.clip(raw + writer.offset, -32, 31)
+    signs = model.pattern_signs(writer.pattern, writer.sync_len)
+    for mark, target in zip(marks, targets):
+        if target is not None and not steer_mark(stored, mark, target, writer.offset, signs, rng):
+            raise AssertionError("mark at %d not steered to %d" % (mark, target))
+    return model.pack_words(stored), marks
+
+
+def marks(sync_len):
+    scenario = Scenario("marks", sync_len)
+    rng = Xorshift(83)
+    threshold = 22 * sync_len
+    setup, settings = registers(sync_len, OFFSET=-5, CORR_THRESHOLD=threshold, WEDGE_WORDS=40,
+                                WINDOW_WORDS=3, MAP_BASE=8, ZONE_SHIFT=2, REASSIGN_LEN=2)
+    writer = model.WaveformWriter(PATTERN, sync_len, offset=-5, mark_amplitude=14,
+                                  gray_amplitude=12, noise_seed=909)
+
+    # Most marks end on phase 6 and sit within 20 of the threshold on either side, so
+    # the mark decision rests on the low bits of every phase's sum.
+    wedges = []
+    targets = []
+    for index in range(120):
+        jitter = rng.choice((-4, 4)) if rng.below(5) < 3 else rng.between(-4, 3)
+        wedges.append(Wedge(12 + index // 60, (3 * index) % 512, bursts_for(rng.choice("gghmpbq"), rng),
+                            jitter=jitter))
+        if rng.below(6) == 0:
+            targets.append(None)
+        elif rng.below(2):
+            targets.append(threshold - rng.between(1, 20))
+        else:
+            targets.append(threshold + rng.between(0, 20))
+    words, _ = write_steered(writer, wedges, settings["WEDGE_WORDS"], targets, rng)
+    wedge_end = 4 + len(wedges) * settings["WEDGE_WORDS"]
+    phase0 = setup + [table([STANDARD] * 16), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    scenario.final_packets = [model.map_dump(4, 4), model.hist_dump(), model.status()]
+    return scenario
+
+
+def first_word(sync_len, signs, threshold, rng):
+    """A word whose phase 7 correlates just below the threshold from a cleared history.
+
+    From a cleared history C(7) = sum of x[i] (c[i+L-8] + 2 c[i+L-7] + c[i+L-6]), so each
+    sample takes the sign of its weight and is then trimmed."""
+    weights = []
+    for i in range(8):
+        weight = 0
+        for tap, factor in ((0, 1), (1, 2), (2, 1)):
+            k = sync_len - 8 + i + tap
+            if k < sync_len:
+                weight += factor * int(signs[k])
+        weights.append(weight)
+    stored = np.zeros(8 * 6, dtype=np.int64)
+    for i in range(8):
+        stored[i] = 31 * np.sign(weights[i]) if weights[i] >= 0 else -32
+    for _ in range(4000):
+        correlation = model.correlate(model.filter_samples(stored, 0), signs)
+        best = int(correlation[:8].max())
+        if threshold - 6 <= best <= threshold - 2:
+            if int(correlation[8:].max()) >= threshold - 16:
+                raise AssertionError("the first word reaches into the next words")
+            return model.pack_words(stored[:8])[0]
+        lane = rng.below(8)
+        if weights[lane]:
+            step = -np.sign(weights[lane]) if best > threshold - 4 else np.sign(weights[lane])
+            stored[lane] = max(-32, min(31, stored[lane] + step))
+    raise AssertionError("no first word found below %d" % threshold)
+
+
+def pattern_change(sync_len):
+    scenario = Scenario("pattern_change", sync_len)
+    rng = Xorshift(97)
+    setup, settings = registers(sync_len, WEDGE_WORDS=40, MAP_BASE=0, ZONE_SHIFT=2)
+    threshold = settings["CORR_THRESHOLD"]
+    low_threshold = 16 * sync_len
+
+    # The old pattern negates 17 terms and the new one 9, so a first word that used the old
+    # negation count would correlate 8 higher than it should.
+    mask = (1 << sync_len) - 1
+    old_pattern = 0
+    while bin(old_pattern & mask).count("1") != sync_len - 17:
+        old_pattern = rng.next() | rng.next() << 32
+    new_pattern = 0
+    while bin(new_pattern & mask).count("1") != sync_len - 9:
+        new_pattern = rng.next() | rng.next() << 32
+    old_pattern &= (1 << 48) - 1
+    new_pattern &= (1 << 48) - 1
+
+    old_writer = model.WaveformWriter(old_pattern, sync_len, mark_amplitude=MARK_AMPLITUDE, noise_seed=111)
+    new_writer = model.WaveformWriter(new_pattern, sync_len, mark_amplitude=MARK_AMPLITUDE, noise_seed=112)
+
+    def zone_table(pattern):
+        return model.table_write(0, [STANDARD] * 16 + [pattern & 0xFFFFFFFF, pattern >> 32])
+
+    # scan 0 with the old pattern
+    wedges = script_wedges(2, 0, "ggmgbgghgg", rng)
+    words, marks_written = old_writer.write_scan(wedges, 40)
+    phase0 = setup + [zone_table(old_pattern), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), 4 + 10 * 40))
+
+    # scan 1 finds nothing, since no correlation reaches a threshold with bit 13 set, and STOP ends it
+    high = model.reg_write("CORR_THRESHOLD", 0x2000 | threshold)
+    words, _ = old_writer.write_scan(script_wedges(3, 0, "gggggg", rng), 40)
+    phase1 = [high, model.start(6)]
+    scenario.add(Segment(phase1, words, settle(phase1, 0), len(words)))
+
+    # scan 2 has the new pattern in word 16 only, sent right behind the TABLE_WRITE
+    signs = model.pattern_signs(new_pattern, sync_len)
+    lead = first_word(sync_len, signs, low_threshold, rng)
+    new_wedges = script_wedges(4, 100, "gmgghgbg", rng)
+    old_wedges = script_wedges(5, 200, "gggg", rng)
+    new_words, _ = new_writer.write_scan(new_wedges, 40, lead_words=6, trail_words=0)
+    old_words, _ = old_writer.write_scan(old_wedges, 40, lead_words=0, trail_words=32)
+    words = [lead] + new_words[1:] + old_words
+    phase2 = [model.Packet([model.STOP << 24], "STOP"), model.reg_write("CORR_THRESHOLD", low_threshold),
+              model.table_write(16, [new_pattern & 0xFFFFFFFF]), model.start()]
+    scenario.add(Segment(phase2, words, settle(phase2, 0), len(words) - 32))
+
+    scenario.final_packets = [model.map_dump(0, 8), model.hist_dump(), model.status()]
+    return scenario
+
+
+CASES = [workload, post_reset, mux, fab_reset_scan_b, table_rewrite, errors, errors_lists, backpressure,
+         marks, pattern_change]
 
 
 def main():

@@ -309,6 +309,14 @@ def decode_scan(words, registers, pattern, sync_len, wedge_count=None):
     return records
 
 
+def scan_found_mark(scan):
+    if not scan.words:
+        return False
+    y = filter_samples(unpack_words(scan.words), scan.registers["OFFSET"])
+    correlation = correlate(y, pattern_signs(scan.pattern, scan.sync_len))
+    return int(correlation.max()) >= scan.registers["CORR_THRESHOLD"]
+
+
 def field_record(y, mark, made_at):
     field = y[mark + 1:mark + 1 + FIELD_SAMPLES]
     code = 0
@@ -541,7 +549,10 @@ class Block:
             self.start_scan(header & 0xFFFF)
         elif opcode == STOP:
             if self.scan is not None:
-                raise NotExact("STOP during a scan ends it at a time the ports do not fix")
+                # Only a scan that is still searching ends the same way at any moment.
+                if scan_found_mark(self.scan):
+                    raise NotExact("STOP during a scan ends it at a time the ports do not fix")
+                self.end_scan()
         elif opcode == MAP_UPDATE:
             set_mode = (header >> 8) & 1
             if set_mode and self.scan is not None:

@@ -31,6 +31,7 @@ module porrima_svs_tb;
   bit hold_until_final = 0;
   int dump_holds = 0;
   bit segments_running = 0;
+  int gap_percent = 0;
 
   function automatic void fail(string message);
     $display("BENCH FAIL: %s (at %0.1f ns)", message, $realtime);
@@ -687,8 +688,19 @@ module porrima_svs_tb;
     fail($sformatf("wr_inhibit did not rise after the unmatched window ending at sample line %0d", line));
   endtask
 
+  // Words with smp_valid low carry garbage and must change nothing.
+  task automatic sample_gaps(bit format);
+    while ($urandom % 100 < gap_percent) begin
+      core_edge(format);
+      #1;
+      smp_valid = 0;
+      smp_data = {$urandom, $urandom};
+    end
+  endtask
+
   task automatic drive_case_words(int first, int count, bit format);
     for (int i = 0; i < count; i++) begin
+      if (i > 0) sample_gaps(format);
       core_edge(format);
       #1;
       smp_data = sample_mem[first + i];
@@ -832,6 +844,7 @@ module porrima_svs_tb;
   // Words 64 + 8n hold wedge n's mark, which ends on lane 3.
   task automatic drive_servo(bit format, int words);
     for (int word = 0; word < words && !servo_stop; word++) begin
+      if (word > 0) sample_gaps(format);
       core_edge(format);
       #1;
       smp_data = servo_sample_word(word);
@@ -1430,10 +1443,127 @@ module porrima_svs_tb;
     run_case("post_reset", 0);
   endtask
 
+  task automatic check_list_entry(logic [31:0] entry, string when);
+    longint limit = cycles_fab + 5000;
+    int list_index = -1;
+    while (list_index < 0 && cycles_fab < limit) begin
+      @(posedge clk_fab);
+      list_index = find_whole(8'h84, rx_type_count[8'h84] - 1);
+    end
+    if (list_index < 0 || rx_size[list_index] != 2 || rx_words[rx_first[list_index] + 1] != entry)
+      fail($sformatf("%s: the rewrite list does not hold exactly the entry %08h", when, entry));
+  endtask
+
+  task automatic servo_scan(int track, int wedges);
+    servo_track = track;
+    servo_marks = wedges;
+    start_scan(wedges);
+    wait_scan(1);
+    drive_servo(0, servo_scan_words(wedges));
+    wait_scan(0);
+    if (status[1] != wedges || status[2] != 0)
+      fail($sformatf("scan of %0d wedges on track %0d: %0d records, %0d unmatched", wedges, track, status[1], status[2]));
+    for (int s = 0; s < wedges; s++) shadow[track][s] = 2;
+  endtask
+
+  // STOP in a scan and while idle, a threshold above every correlation, CLEAR against dumps
+  task automatic run_scan_control();
+    int threshold;
+    int records;
+    int lists_before;
+    int packet_index;
+    int hist_before;
+    logic [31:0] idle_status [8];
+
+    random_reset(1, 1);
+    clear_received();
+    clear_shadow();
+    setup_scans(48);
+    threshold = 5 * AMPLITUDE * sync_len / 4;
+    servo_alternate = 0;
+
+    // CORR_THRESHOLD bit 13 lies above the largest correlation, so the scan keeps searching
+    set_register(8'h01, 32'h2000 | 32'(threshold));
+    servo_track = 20;
+    servo_marks = 12;
+    lists_before = rx_type_count[8'h84];
+    start_scan(12);
+    wait_scan(1);
+    drive_servo(0, servo_scan_words(12));
+    read_status();
+    if (!status[0][0] || status[0][5] || !status[0][4] || status[1] != 0 || status[2] != 0)
+      fail($sformatf("threshold %04h found a mark: status %08h, %0d records", 32'h2000 | threshold, status[0], status[1]));
+    if (wr_inhibit !== 1'b1) fail("wr_inhibit fell in a scan that found no mark");
+    send('{32'h0500_0000});
+    wait_scan(0);
+    if (status[1] != 0) fail($sformatf("STOP of a searching scan left %0d records", status[1]));
+
+    // STOP in mid-scan
+    set_register(8'h01, 32'(threshold));
+    start_scan(30);
+    wait_scan(1);
+    start_servo(0, servo_scan_words(30));
+    wait (servo_word >= LEAD_WORDS + 12 * servo_wedge_words);
+    send('{32'h0500_0000});
+    wait_scan(0);
+    records = status[1];
+    if (records < 10 || records > 14) fail($sformatf("STOP after 12 wedges left %0d records", records));
+    wait (!servo_running);
+    read_status();
+    if (status[0][0] || status[1] != records || status[2] != 0)
+      fail($sformatf("records taken after STOP: status %08h, %0d then %0d records", status[0], records, status[1]));
+    if (rx_type_count[8'h84] != lists_before + 1) fail("a scan without records handed out a rewrite list");
+    for (int s = 0; s < records; s++) shadow[20][s] = 2;
+    check_map(20, 1, "map after STOP in mid-scan");
+    check_list_entry(32'h8000_0000 | (32'(records - 1) << 25) | (32'd20 << 9), "STOP in mid-scan");
+
+    // commands behind the STOP act, and a new scan runs to its count
+    set_register(8'h06, 3);
+    read_status();
+    if (status[7][22:16] != 3) fail("REG_WRITE after STOP did not act");
+    servo_scan(21, 5);
+    check_list_entry(32'h8800_0000 | (32'd21 << 9), "scan after STOP");
+    check_map(20, 2, "map after the scan behind STOP");
+
+    // STOP while idle changes nothing
+    read_status();
+    idle_status = status;
+    send('{32'h0500_0000});
+    read_status();
+    foreach (idle_status[i]) if (status[i] !== idle_status[i]) fail($sformatf("STOP while idle changed status word %0d", i));
+    servo_scan(22, 4);
+    check_map(20, 3, "map after STOP while idle");
+
+    // MAP_DUMP and HIST_DUMP right behind a CLEAR must see the sweep done
+    fill_tracks(0, 2, 3);
+    check_map(0, 2, "tracks filled before CLEAR");
+    send('{32'h0A00_0001});
+    clear_shadow();
+    check_map(0, 64, "MAP_DUMP right behind CLEAR");
+    fill_tracks(40, 1, 1);
+    hist_before = rx_type_count[8'h83];
+    send('{32'h0A00_0003});
+    send('{32'h0800_0000});
+    wait_answer(8'h83, hist_before, packet_index);
+    clear_shadow();
+    check_map(40, 1, "MAP_DUMP behind CLEAR of map and histograms");
+    if (packet_index < 0) fail("no HIST_DUMP answer behind CLEAR");
+    else for (int i = 1; i < rx_size[packet_index]; i++)
+      if (rx_words[rx_first[packet_index] + i] != 0) begin
+        fail($sformatf("histogram counter %0d is %0d right behind CLEAR", i - 1, rx_words[rx_first[packet_index] + i]));
+        break;
+      end
+
+    wait_idle_output(100);
+    random_reset(1, 0);
+    run_case("post_reset", 0);
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", gap_percent));
     void'($value$plusargs("cases=%s", case_root));
     keep_going = $test$plusargs("keep_going");
     verbose = $test$plusargs("verbose");
@@ -1455,9 +1585,16 @@ module porrima_svs_tb;
 
     case (test_name)
       "workload": run_workload();
-      "mux": run_case("mux", 1);
+      "mux": begin
+        run_case("mux", 1);
+        run_case("marks", 1);
+      end
       "backpressure": run_backpressure();
-      "table": run_case("table_rewrite", 1);
+      "table": begin
+        run_case("table_rewrite", 1);
+        run_case("pattern_change", 1);
+      end
+      "scan_control": run_scan_control();
       "errors": run_errors();
       "reset_scan": run_reset_scan();
       "reset_packets": run_reset_packets();
