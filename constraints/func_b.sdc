@@ -84,14 +84,14 @@ set_false_path -hold -from [get_cells u_*_fifo.g_entry*word*]
 
 # A list count is held while its list is out, and clk_fab reads it only after
 # the synchronized hand toggle.
-set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_rewrite.count*] -to [get_clocks clk_fab]
-set_false_path -hold -from [get_cells u_rewrite.count*] -to [get_clocks clk_fab]
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_rewrite.list_count*] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_cells u_rewrite.list_count*] -to [get_clocks clk_fab]
 
 # Clock mux
 # The A-side enable reaches the B-side synchronizer and the status synchronizer
 # in u_cmd. The format register and the B-side enable reach the A-side
 # synchronizer. All are bounded like the host crossings.
-set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_clock_mux.u_sync_a.sync*] -to [get_pins {u_clock_mux.u_sync_b.meta*/D u_cmd.u_mux_sync.meta*/D}]
-set_false_path -hold -from [get_cells u_clock_mux.u_sync_a.sync*] -to [get_pins {u_clock_mux.u_sync_b.meta*/D u_cmd.u_mux_sync.meta*/D}]
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_clock_mux.u_sync_a.q*] -to [get_pins {u_clock_mux.u_sync_b.meta*/D u_cmd.u_mux_sync.meta*/D}]
+set_false_path -hold -from [get_cells u_clock_mux.u_sync_a.q*] -to [get_pins {u_clock_mux.u_sync_b.meta*/D u_cmd.u_mux_sync.meta*/D}]
 set_max_delay 12.5 -ignore_clock_latency -to [get_pins u_clock_mux.u_sync_a.meta*/D]
 set_false_path -hold -to [get_pins u_clock_mux.u_sync_a.meta*/D]

@@ -59,5 +59,5 @@ set_output_delay {*}$scan_arrival -min 0.0 [get_ports {m_axis_tdata[*] m_axis_tv
 # one clk_a period and do not check hold.
 set_max_delay 12.5 -ignore_clock_latency -to [get_pins {u_clock_mux.u_sync_a.meta*/D u_clock_mux.u_sync_b.meta*/D}]
 set_false_path -hold -to [get_pins {u_clock_mux.u_sync_a.meta*/D u_clock_mux.u_sync_b.meta*/D}]
-set_max_delay 12.5 -ignore_clock_latency -from [get_cells {u_clock_mux.u_sync_a.sync* u_clock_mux.u_sync_b.sync*}] -to [get_pins u_cmd.u_mux_sync.meta*/D]
-set_false_path -hold -from [get_cells {u_clock_mux.u_sync_a.sync* u_clock_mux.u_sync_b.sync*}] -to [get_pins u_cmd.u_mux_sync.meta*/D]
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells {u_clock_mux.u_sync_a.q* u_clock_mux.u_sync_b.q*}] -to [get_pins u_cmd.u_mux_sync.meta*/D]
+set_false_path -hold -from [get_cells {u_clock_mux.u_sync_a.q* u_clock_mux.u_sync_b.q*}] -to [get_pins u_cmd.u_mux_sync.meta*/D]

@@ -55,7 +55,7 @@ reason = "alive flags, set in the first cycle after each side's reset ends"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rewrite.hand_toggle_q", "u_host.return_toggle"]
+from = ["u_rewrite.hand_toggle*", "u_host.return_toggle"]
 reason = "rewrite-list ownership toggles"
 
 [[crossing]]
@@ -65,13 +65,13 @@ reason = "FIFO words, read only after the synchronized write pointer shows them 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_rewrite.count"]
+from = ["u_rewrite.list_count*"]
 reason = "list counts, held while the list is out and read on clk_fab only after the synchronized hand toggle"
 
 # Clock mux
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_mux.u_sync_a.sync", "u_clock_mux.u_sync_b.sync"]
+from = ["u_clock_mux.u_sync_a.q*", "u_clock_mux.u_sync_b.q*"]
 gated_by = ["u_cmd.sel_b"]
 modes = ["func_a", "func_b"]
 reason = "each side's enable reaches the other side's synchronizer, gated by the format register, and the status synchronizer u_cmd.u_mux_sync"
@@ -79,13 +79,13 @@ reason = "each side's enable reaches the other side's synchronizer, gated by the
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cmd.sel_b"]
-gated_by = ["u_clock_mux.u_sync_a.sync", "u_clock_mux.u_sync_b.sync"]
+gated_by = ["u_clock_mux.u_sync_a.q*", "u_clock_mux.u_sync_b.q*"]
 modes = ["func_a", "func_b"]
 reason = "the format register reaches the synchronizer of the side that it turns on, gated by the other side's enable, which falls only after the format register has changed"
 
 [[crossing]]
 scheme = "other"
-from = ["u_cmd.sel_b", "u_clock_mux.u_sync_a.sync", "u_clock_mux.u_sync_b.sync"]
+from = ["u_cmd.sel_b", "u_clock_mux.u_sync_a.q*", "u_clock_mux.u_sync_b.q*"]
 modes = ["shift"]
 reason = "in shift the format register is a chain flop on clk_scan and toggles the mux synchronizers, whose gated clocks stop at the scan mux and whose status synchronizer takes its scan input"
 

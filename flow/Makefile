@@ -1,0 +1,111 @@
+# Physical flow of porrima_svs: make -C flow place, cts, clock_report, check_floorplan
+
+SHELL := /bin/bash
+
+FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR  := $(abspath $(FLOW_DIR)/..)
+WORK_HOME ?= $(REPO_DIR)/build/flow
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
+export FLOW_HOME PDK_ROOT
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+RESULTS  = $(WORK_HOME)/results/sky130hd/porrima_svs/base
+LOGS     = $(WORK_HOME)/logs/sky130hd/porrima_svs/base
+REPORTS  = $(WORK_HOME)/reports/sky130hd/porrima_svs/base
+OBJECTS  = $(WORK_HOME)/objects/sky130hd/porrima_svs/base
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_VIEWS = $(WORK_HOME)/sram_views
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+OPENROAD ?= openroad
+PYTHON   ?= python3
+
+.PHONY: all synth floorplan place global_place cts clock_report clock_report_bad check_floorplan \
+	check_floorplan_bad sram_views clean
+
+all: place
+
+# Run-time SRAM views: no slew limit on the pins, antenna gate area on the inputs
+sram_views: $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m).lef $(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
+
+$(SRAM_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef $(FLOW_DIR)/scripts/sram_views.py
+	mkdir -p $(SRAM_VIEWS)
+	$(PYTHON) $(FLOW_DIR)/scripts/sram_views.py lef $< $@
+
+$(SRAM_VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(FLOW_DIR)/scripts/sram_views.py
+	mkdir -p $(SRAM_VIEWS)
+	$(PYTHON) $(FLOW_DIR)/scripts/sram_views.py lib $< $@
+
+synth: sram_views
+	$(ORFS) synth
+
+floorplan: sram_views
+	$(ORFS) floorplan
+
+place: sram_views
+	$(ORFS) place
+
+# Through global placement with its checks, for CI
+global_place: sram_views
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+# Clock-tree trial on the placement
+cts: sram_views
+	$(ORFS) cts
+
+# Restart from a saved stage, for example: make -C flow do-3_3_place_gp
+do-%: sram_views
+	$(ORFS) do-$*
+
+# Insertion delay and skew from the clock ports, every mode, slow corner
+CLOCK_ODB  ?= $(RESULTS)/4_1_cts.odb
+MODES      ?= func_a func_b shift
+MODE_SDC_DIR ?= $(REPO_DIR)/constraints
+SLOW_LIBS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
+RC_RULES    = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+INSERTION_LIMIT = 3.5
+SKEW_LIMIT      = 0.6
+
+clock_report: sram_views
+	@mkdir -p $(REPORTS); failed=0; for mode in $(MODES); do \
+		env ODB=$(CLOCK_ODB) SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode SLOW_LIBS="$(SLOW_LIBS)" \
+			RC_RULES_SLOW=$(RC_RULES).max.calibre RC_RULES_FAST=$(RC_RULES).min.calibre \
+			INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+			$(OPENROAD) -no_init -exit $(FLOW_DIR)/scripts/clock_report.tcl > $(REPORTS)/clock_$$mode.log 2>&1 \
+			|| failed=1; \
+		grep -E "^(mode|$$mode |FAIL|Clock report)|ERROR" $(REPORTS)/clock_$$mode.log; \
+	done; exit $$failed
+
+# The placed database has no tree yet, so the report must refuse it
+clock_report_bad:
+	@! $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile clock_report CLOCK_ODB=$(RESULTS)/3_place.odb \
+		MODES=func_a WORK_HOME=$(WORK_HOME)
+
+# Placed design against the floorplan and scan targets
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_ENV  = ODB=$(CHECK_ODB) SYNTH_ODB=$(RESULTS)/1_synth.odb FLOW_VARS=$(OBJECTS)/vars.tcl
+
+check_floorplan:
+	$(ORFS) vars > /dev/null
+	env $(CHECK_ENV) EDIT= $(OPENROAD) -no_init -exit $(FLOW_DIR)/scripts/check_floorplan.tcl
+
+# Each file under tests/floorplan spoils the placed design one way and names the check that must catch it
+check_floorplan_bad:
+	$(ORFS) vars > /dev/null
+	@mkdir -p $(REPORTS); for edit in $(REPO_DIR)/tests/floorplan/*.tcl; do \
+		name=$$(basename $$edit .tcl); log=$(REPORTS)/check_floorplan_$$name.log; \
+		expect=$$(sed -n 's/^# expect: //p' $$edit); \
+		if env $(CHECK_ENV) EDIT=$$edit $(OPENROAD) -no_init -exit $(FLOW_DIR)/scripts/check_floorplan.tcl \
+			> $$log 2>&1; then echo "$$name: passed, but $$expect should have failed"; exit 1; fi; \
+		if ! grep -q "^FAIL $$expect" $$log; then \
+			echo "$$name: failed, but not on $$expect"; tail -20 $$log; exit 1; fi; \
+		echo "$$name: $$expect failed as it should"; \
+	done
+
+clean:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,88 @@
+# porrima_svs on sky130hd, read by the ORFS Makefile through flow/Makefile
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = porrima_svs
+export DESIGN_NICKNAME = porrima_svs
+export PLATFORM        = sky130hd
+
+# Sources
+export VERILOG_FILES ?= $(sort $(wildcard $(REPO_DIR)/rtl/*.sv))
+export FLOW_SDC      ?= $(REPO_DIR)/constraints/flow.sdc
+export SDC_FILE       = $(FLOW_SDC)
+
+# SRAM views, copied and edited at run time by flow/Makefile
+SRAM_KIT     = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export SRAM_VIEW_DIR   = $(WORK_HOME)/sram_views
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEW_DIR)/$(m)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(m).gds)
+
+# Corners
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RC_RULES_FAST  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export RCX_RULES      = $(RC_RULES_SLOW)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# Every stage reads the SDC through this, so that a name matching nothing stops the run
+export PLATFORM_TCL = $(FLOW_DIR)/scripts/strict_sdc.tcl
+
+# Synthesis
+export SYNTH_HDL_FRONTEND   = slang
+export SYNTH_SCRIPT         = $(FLOW_DIR)/scripts/synth.tcl
+export SYNTH_HIERARCHICAL   = 1
+export SYNTH_ARGS           = -noabc
+export ABC_AREA             = 1
+export ADDER_MAP_FILE      :=
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_MIN_FLOPS = 8
+
+# Floorplan
+export TARGET_UTILIZATION    = 48
+export TARGET_ASPECT         = 1.5
+export CORE_MARGIN           = 10
+export MACRO_CHANNEL_MIN     = 40
+export MACRO_BUS_CHANNEL_MIN = 60
+export WEST_REGION_WIDTH     = 770
+export WEST_REGION_TOP       = 1100
+export CLOCK_PIN_X           = 1300
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/scripts/outline.tcl
+export IO_CONSTRAINTS        = $(FLOW_DIR)/scripts/io_constraints.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/scripts/macro_place.tcl
+export POST_TAPCELL_TCL      = $(FLOW_DIR)/scripts/clock_mux_place.tcl
+export PDN_TCL               = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/scripts/grid_check.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER     = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER     = met4
+export GRID_STRAP_LAYERS     = met4 met5
+
+# Placement
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/place_repair.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_checks.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
+export SETUP_SLACK_MARGIN     = 0.0
+export TNS_END_PERCENT        = 100
+
+# Clock tree
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# The stock reports time from every input, and test_mode selects the clock
+# ahead of the SDC's reference pins, where report_checks -from never ends.
+# Each stage hook writes its own timing report instead.
+export SKIP_REPORT_METRICS = 1
