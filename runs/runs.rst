@@ -18,7 +18,7 @@ the slow corner unless a row says otherwise.
      - Area
      - Record
    * - synth-26
-     - (this commit)
+     - 5eb2554
      - synthesis
      - \-
      - \-
@@ -27,3 +27,23 @@ the slow corner unless a row says otherwise.
      - \-
      - 36,180 cells, 0.257 mm2 cells
      - trial_synthesis.rst
+   * - final (placement)
+     - 5bd4660
+     - detailed placement
+     - +0.404
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 48.1% at the floorplan, core 2724 x 1817 um
+     - placement_trial.rst
+   * - final (tree trial)
+     - 5bd4660
+     - clock tree, global route
+     - +0.208
+     - 0.000
+     - +0.051 (fast)
+     - 437
+     - \-
+     - \-
+     - placement_trial.rst
