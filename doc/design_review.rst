@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements by working concrete
 cases through it. The first review gave DR-1 to DR-18 and the second R2-1 to
 R2-5. Each row gives the failing case, its severity, the fix now in the plan
 and the test or run that covers it. "Planned" marks a covering test or run that
-has not been run on the design yet.
+has not been run on the design yet. Bench results are from commit 5e0a999
+(twelve runs, all passing).
 
 .. list-table::
    :header-rows: 1
@@ -20,22 +21,22 @@ has not been run on the design yet.
      - The format lived on the host side, so rst_fab_n alone in a format B scan switched clk_core mid-scan, and a FORMAT right behind START passed the lagging idle check.
      - serious
      - Format register in the core, cleared only by rst_core_n, changed by an in-order command that waits for scan idle.
-     - bench runs mux and fab_reset_scan_b (planned)
+     - bench runs mux (A-B-A, FORMAT B behind START) and reset_scan (rst_fab_n alone in a format B scan), maps equal to the model: pass
    * - DR-2
      - rst_core_n alone during a dump withdrew m_axis_tvalid and left a packet without tlast; alone in a MAP_UPDATE the parser read payload as headers.
      - serious
      - Only rst_fab_n drops tvalid early; a cut output packet ends with the ABORT word; the parser discards to the next tlast.
-     - bench reset runs in mid-dump and mid-MAP_UPDATE, stream assertions (planned)
+     - bench run reset_packets, each reset alone in mid-dump and mid-MAP_UPDATE, stream assertions in every run: pass
    * - DR-3
      - List ownership toggles reset by one side only were read as a new hand-over, so a list was drained twice.
      - serious
      - Either reset clears both toggle ends, indices and drain pointer; lists not drained are counted lost.
-     - bench reset runs with one list out and one filling (planned)
+     - bench run reset_lists, each reset alone with one list out and one filling: pass
    * - DR-4
      - rst_core_n cleared wr_inhibit, so the write channel ran unguarded through the reset and the map clear.
      - serious
      - rst_core_n sets wr_inhibit; it falls at the first mark of a later scan.
-     - bench reset run, four-state simulation after reset (planned)
+     - bench run reset_scan (wr_inhibit high from rst_core_n to the first mark) and make four-state: pass
    * - DR-5
      - Reset synchronizers inside the chains reset whole domains during shift.
      - serious
@@ -45,32 +46,32 @@ has not been run on the design yet.
      - A registered m_axis_tready made the output register repeat or drop beats.
      - serious
      - m_axis_tready loads the output register directly; s_axis has a skid buffer behind a registered tready.
-     - bench run backpressure with random tready (planned)
+     - bench run backpressure, random m_axis_tready: pass
    * - DR-7
      - The insertion budget summed to exactly 3.5 ns and the far sinks lay 2.5 to 3.1 mm from the mux.
      - serious
      - Clock pins and mux at x = 1.3 mm south, west logic kept low, budget with the gate and 0.2 ns margin, tree trial on the first placement.
-     - clock-tree trial and insertion script, three modes (planned)
+     - clock-tree trial with make -C flow clock_report in three modes: 5.78 ns and 2.0 ns skew, open (runs/placement_trial.rst)
    * - DR-8
      - Eight full-adder levels in one correlator stage took 12.22 ns.
      - serious
      - At most six levels a stage, tree, final adder and peak search in three stages for every SYNC_LEN.
-     - placed timing at the slow corner, worst correlator path in runs/ (planned)
+     - placed func_a timing at the slow corner, worst path is the correlator's first stage at +0.404 ns (runs/placement_trial.rst)
    * - DR-9
      - Port-1 pins were assumed on the north and east edges only.
      - minor
      - Pin sides taken from the LEF by query.
-     - floorplan script pin-side check (planned)
+     - macros placed and oriented by query in the floorplan hook; make -C flow check_floorplan holds pin sides and orientations
    * - DR-10
      - Shift mode left the clock-mux registers unclocked.
      - minor
      - clk_a and clk_b defined on the mux sides in shift.
-     - signoff run --early in CI (planned)
+     - shift.sdc defines clk_a and clk_b on the mux sides; signoff run --early on the placed database in CI
    * - DR-11
      - A 940 um west region left too little width for the centre macro column.
      - minor
      - West region about 770 um.
-     - floorplan script, macro legality in CI (planned)
+     - west region 717.7 um at the synthesized area; macro legality and keep-outs in check_floorplan in CI
    * - DR-12
      - One SRAM port was counted off clk_core where two are.
      - minor
@@ -80,54 +81,54 @@ has not been run on the design yet.
      - The thresholds macro's port 1 had two users during a scan.
      - minor
      - Sync pattern copied into registers at START.
-     - bench run table (planned)
+     - bench run table (tables rewritten between scans, pattern changed between scans): pass
    * - DR-14
      - Holding wr_inhibit in test mode needs an OR after its register.
      - minor
      - Stated as an exception, about 6.9 ns left of the 5.6 ns budget.
-     - output timing of wr_inhibit in func_a and func_b (planned)
+     - output timing of wr_inhibit at sign-off (planned)
    * - DR-15
      - Dump reads could stall the ordered map pipeline while tready was low.
      - minor
      - A dump read is issued only against reserved response FIFO space.
-     - bench run backpressure, dump under held-off tready during a scan (planned)
+     - bench run backpressure, dumps under a 3,000-cycle tready hold during a scan: pass
    * - DR-16
      - Forwarding must reach three updates back because the model writes on the falling edge after the write's rising edge.
      - minor
      - Three-deep forwarding.
-     - bench run workload, repeats at distances 1, 2 and 3 (planned)
+     - bench run workload, repeats at distances 1, 2 and 3, 0.999 updates a cycle: pass
    * - DR-17
      - The mux's duty distortion costs the half-cycle read about 0.5 ns.
      - minor
      - In the read budget.
-     - SRAM read paths at the slow corner (planned)
+     - SRAM read paths in placed timing at the slow corner, met (estimate on the typical SRAM view); sign-off planned
    * - DR-18
      - The unit estimates add to 35,000 cells.
      - minor
      - None: SYNC_LEN is set after the first synthesis.
-     - trial synthesis cell count in runs/ (planned)
+     - trial synthesis: 36,180 cells at SYNC_LEN 26 (runs/trial_synthesis.rst)
    * - R2-1
      - Each reset asynchronously cleared the running domain's end of the crossings, so the command engine could act on a torn pointer or word, and s_axis_tready fell at any point of the clk_fab cycle.
      - serious
      - Alive flags synchronized into the other domain; each side stops and clears its end on its own clock; pointers pass one more register than the flag.
-     - bench resets at minimum length in each cycle of a transfer (planned)
+     - bench runs reset_crossing (reset edge stepped through every cycle of a crossing transfer) and reset_random at 320 ns: pass
    * - R2-2
      - An asynchronous rst_core_n during an SRAM access could corrupt stored thresholds, patterns or histograms, and the next scan used them silently.
      - serious
      - Table, pattern and histograms are lost on rst_core_n; histograms cleared with the map; START refused until the table is written again.
-     - bench review run, START after reset without a table (planned)
+     - bench run reset_packets, START after rst_core_n without a table is rejected: pass
    * - R2-3
      - Discarding to the next tlast after every reset dropped the first good packet after a reset between packets.
      - serious
      - Packet-open flags on the host side kept through rst_core_n; discard or abort only when set; after rst_fab_n both streams start at a boundary.
-     - bench review run, FORMAT B then START after rst_fab_n (planned)
+     - bench run reset_scan, FORMAT B then START after rst_fab_n alone: pass
    * - R2-4
      - A thresholds write queued behind START ran during the scan and could meet a classifier read on the same word.
      - serious
      - TABLE_WRITE and REG_WRITE wait for scan idle, as FORMAT does.
-     - bench run table (planned)
+     - bench run table, TABLE_WRITE behind START waits for the scan: pass
    * - R2-5
      - A map update accepted right after rst_core_n was overwritten by the clear sweep, and a dump then returned old grades.
      - serious
      - Every map and histogram command, and START, waits for the clear sweep.
-     - bench review run, update and dump right after reset (planned)
+     - bench run reset_packets, MAP_UPDATE and MAP_DUMP right after rst_core_n: pass
