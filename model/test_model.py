@@ -69,7 +69,7 @@ def test_mark_at_every_phase():
 def test_mark_example():
     # SYNC_LEN = 32 and a mark written on raw samples 100 to 131 give M = 132
     wedge = model.Wedge(1, 2, jitter=4)
-    _, marks, records = decode([wedge], lead_words=10)
+    _, marks, records = decode([wedge], sync_len=32, lead_words=10)
     assert marks[0] == 132
     assert records[0].mark == 132
 
