@@ -466,3 +466,14 @@ the chains, because they are clocked ahead of the scan mux. Functional clock
 gates are sdlclkp cells with SCE on scan_en. In test mode the reset
 synchronizers pass their reset ports straight through, so their stages can
 sit in the chains (DR-5), and the tester holds both resets high in shift.
+
+The chains are stitched right after the first global placement. Each flop is
+put in the core or fab domain by tracing its clock back to u_scan_mux or
+u_fab_mux, the flops of each domain are split by location into groups of
+equal length, and each group is ordered by nearest neighbour. The number of
+chains per domain is chosen to make the longest chain as short as possible.
+At the trial placement that gives six core chains of 601 or 602 flops on
+scan_in[5:0] and two fab chains of 434 and 433 on scan_in[7:6], so a full load
+takes 602 clk_scan cycles (30.1 us). Every synchronizer first stage is
+stitched directly ahead of its own second stage, so its output feeds only that
+flop and no chain ends on it.
