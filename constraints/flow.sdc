@@ -86,8 +86,10 @@ set_false_path -hold -to $host_syncs
 
 # A FIFO word is read on the other clock only after the synchronized write
 # pointer shows it written, two or more cycles after its last change.
-set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_*_fifo.g_entry*word*]
-set_false_path -hold -from [get_cells u_*_fifo.g_entry*word*]
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_command_fifo.g_entry*word*] -to [get_clocks clk_a]
+set_false_path -hold -from [get_cells u_command_fifo.g_entry*word*] -to [get_clocks clk_a]
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_response_fifo.g_entry*word*] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_cells u_response_fifo.g_entry*word*] -to [get_clocks clk_fab]
 
 # A list count is held while its list is out, and clk_fab reads it only after
 # the synchronized hand toggle.

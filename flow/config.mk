@@ -72,12 +72,17 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_checks.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
 export SETUP_SLACK_MARGIN     = 0.0
 export TNS_END_PERCENT        = 100
 
 # Clock tree
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CLOCK_GATE_MAX_SINKS   = 24
+export CLOCK_GATE_MAX_SPAN    = 120
+export CTS_CLUSTER_SIZE       = 20
+export CTS_CLUSTER_DIAMETER   = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05

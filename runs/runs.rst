@@ -47,3 +47,13 @@ the slow corner unless a row says otherwise.
      - \-
      - \-
      - placement_trial.rst
+   * - tree rework (committed scripts)
+     - 5bd4660 + working tree
+     - clock tree on the final placement
+     - +0.014
+     - 0.000
+     - +0.050 (fast)
+     - \-
+     - \-
+     - 333 clock gate copies added
+     - clock_tree.rst

@@ -1,4 +1,51 @@
-# Setup and hold repair on the built tree
+# Root buffers, trunk rule, then setup and hold repair on the built tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Direct root
+#
+# With macros on the tree the builder puts the registers below a buffer of
+# their own (clkbuf_regs_*), one stage more than the macros and gates get.
+# That buffer is removed and its registers' subtree hangs on the root net.
+# An empty list would make remove_buffers strip every buffer, the tree too.
+set names {}
+foreach inst [$block getInsts] {
+  if { [string match "clkbuf_regs_*" [$inst getName]] } {
+    lappend names [$inst getName]
+  }
+}
+if { [llength $names] > 0 } {
+  remove_buffers {*}$names
+}
+
+# Root buffers beside the scan muxes
+#
+# The builder places its first buffer at the centre of the sinks, about 1 mm
+# from the mux, so the mux2_4 drove 0.24 pF at 1.06 ns slew and took 1.08 ns.
+# A clkbuf_16 one row above each mux takes that wire.
+foreach {mux name} {u_scan_mux clk_core_root u_fab_mux clk_fab_root} {
+  set inst [$block findInst u_clock_mux.$mux]
+  lassign [$inst getLocation] x y
+  set location [list [expr { double($x) / $dbu + 2.0 }] [expr { double($y) / $dbu + 2.72 }]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[[$inst findITerm X] getNet] getName] \
+    -location $location -buffer_name $name -net_name ${name}_in
+}
+detailed_placement
+
+# Trunk on met3 and met4 at double width and spacing
+#
+# Leaf nets keep the default rule, since they are short and many.
+create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+set trunks 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp {^(clk_core_root|clk_fab_root|clkbuf_[0-9])} $name] } {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
+    incr trunks
+  }
+}
+utl::info FLW 987 "Trunk rule on $trunks clock nets."
 
 # Port delays count from the registers' mean clock arrival once the tree is
 # built, so the SDC is read again. ORFS has dropped SDC_FILE by now.
