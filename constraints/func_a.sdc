@@ -55,10 +55,14 @@ set_output_delay {*}$fab_arrival -min 0.0 [get_ports {m_axis_tdata[*] m_axis_tva
 
 # Scan ports
 # The chains carry data only in shift, which shift.sdc times against clk_scan.
-# Here the ports take the core clock so that their paths exist, and the paths
-# are then cut.
-set_input_delay -clock clk_a 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk_a 0.0 [get_ports {scan_out[*]}]
+# Here each port takes the clock of its chain (chains 0 to 5 on the core, 6
+# and 7 on clk_fab) so that its paths exist and stay inside one clock, and the
+# paths are then cut. They are false because scan_en is held at 0 above, so no
+# scan flop selects its SCD pin and no chain output changes with the ports.
+set_input_delay -clock clk_a 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_output_delay -clock clk_a 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay -clock clk_fab 0.0 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay -clock clk_fab 0.0 [get_ports {scan_out[6] scan_out[7]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
