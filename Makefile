@@ -7,9 +7,9 @@ FLOW       = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 
 # Checks that CI runs at every landing, in order
-CI_STEPS = model function place early floorplan floorplan-bad
+CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad
 
-.PHONY: test $(CI_STEPS) cases synth cts clock-report four-state four-state-bad signoff clean
+.PHONY: test $(CI_STEPS) cases synth cts clock-report placed-netlist signoff clean
 
 test:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -63,6 +63,18 @@ four-state:
 
 four-state-bad:
 	bash tests/four_state/run.sh --broken
+
+# Scan shift through every chain of the stitched placement, and through a cut copy
+PLACED_NETLIST = build/flow/results/sky130hd/porrima_svs/base/3_place.v
+
+placed-netlist: place
+	echo "read_db $(RESULTS)/3_place.odb; write_verilog $(PLACED_NETLIST)" | openroad -no_init -exit
+
+scan-shift: placed-netlist
+	bash tests/scan_shift/run.sh $(PLACED_NETLIST)
+
+scan-shift-bad: placed-netlist
+	! bash tests/scan_shift/run.sh --broken $(PLACED_NETLIST)
 
 signoff:
 	signoff run $(CONFIG) -j $(NUM_CORES)

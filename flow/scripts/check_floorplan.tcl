@@ -278,7 +278,7 @@ proc driver_through_buffers { net } {
       return "nothing"
     }
     set inst [$driver getInst]
-    if { ![regexp {__(clk)?buf_} [[$inst getMaster] getName]] } {
+    if { ![regexp {__(clk)?(buf|dlybuf[0-9a-z]*|dlygate[0-9a-z]*)_} [[$inst getMaster] getName]] } {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }
     set net [[$inst findITerm A] getNet]

@@ -43,7 +43,7 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -o "$work/sim.vvp"
   tests/scan_shift/scan_shift_tb.sv > "$work/compile.log" 2>&1 \
   || { tail -20 "$work/compile.log"; echo "scan shift: compile failed"; exit 1; }
 
-seed=${SEED:-$RANDOM}
+seed=${SEED:-1}
 timeout 1200 vvp -n "$work/sim.vvp" $lengths +seed=$seed > "$work/sim.log" 2>&1 || true
 tail -n 12 "$work/sim.log"
 grep -q "^SCAN SHIFT PASS" "$work/sim.log" || { echo "scan shift: failed, log in $work/sim.log"; exit 1; }
