@@ -113,3 +113,36 @@ The next step is the macro tree: gate copies and SRAM pins on the register
 tree, or a level fewer by larger leaf groups. The from-scratch rebuild with
 these scripts and the global-route overflow above the SRAMs were not finished
 when this record was written.
+
+Clean rebuild (run ``ci-2``)
+----------------------------
+
+The committed flow was rebuilt from an empty build folder at commit dfeabb2
+(scan stitching now in the flow), through placement, the tree and the clock
+report, on 8 threads::
+
+    Scan chains: 4476 flops, lengths 602 602 601 601 602 601 434 433
+    [INFO FLW-0954] Placed timing: 0.309 ns WNS, 0.000 ns TNS
+    [INFO FLW-0986] 84 clock gates moved to their registers, 329 copies added.
+    [INFO FLW-0987] Trunk rule on 104 clock nets.
+    [INFO FLW-0981] After the tree: setup 0.153 ns WNS, 0.000 ns TNS, hold 0.051 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+   * - func_a
+     - 4.77 / 1.54
+     - 3.82 / 1.31
+   * - func_b
+     - 4.80 / 1.54
+     - 3.82 / 1.31
+   * - shift
+     - 4.25 / 1.54
+     - 3.83 / 1.31
+
+The new placement (with chains) gives a slightly worse tree than the saved
+one (4.41 / 1.14 ns). The latest core sink is now ``u_burst.sum_burst[0]``.
+Both trees still miss their targets.

@@ -48,7 +48,7 @@ the slow corner unless a row says otherwise.
      - \-
      - placement_trial.rst
    * - tree rework (committed scripts)
-     - 5bd4660 + working tree
+     - dfeabb2
      - clock tree on the final placement
      - +0.014
      - 0.000
@@ -56,4 +56,14 @@ the slow corner unless a row says otherwise.
      - \-
      - \-
      - 333 clock gate copies added
+     - clock_tree.rst
+   * - ci-2 (clean rebuild)
+     - dfeabb2
+     - clock tree
+     - +0.153
+     - 0.000
+     - +0.051 (fast)
+     - \-
+     - \-
+     - 48.3% placed, 8 scan chains
      - clock_tree.rst
