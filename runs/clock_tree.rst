@@ -146,3 +146,201 @@ report, on 8 threads::
 The new placement (with chains) gives a slightly worse tree than the saved
 one (4.41 / 1.14 ns). The latest core sink is now ``u_burst.sum_burst[0]``.
 Both trees still miss their targets.
+
+Second round: macro tree, branch depth and root buffers
+--------------------------------------------------------
+
+These runs start from the same saved placement, with the committed scripts as
+the baseline. Figures are func_a unless a mode is named, from
+``make -C flow clock_report``, on placement parasitics and the typical-only
+SRAM views, so they are estimates. Runs a to g skip timing repair, and run h
+is the proposed scripts with repair.
+
+In the baseline the core spread came from three places. The builder's macro
+tree clustered the 264 gate copies and 14 SRAM pins in fours up to 1,366 um
+wide. SRAM clock pins arrived up to 0.54 ns after their own read registers
+(histogram clk1 at 4.20 ns, its dout1 registers at 3.65 to 3.69 ns). Where an
+H-tree region held few clusters, the builder hung registers straight on a
+branch buffer, one stage early, as in run d::
+
+    clkbuf_3_1_0_clk_core_regs/X      0.353    2.576 ^
+    clkbuf_5_7_0_clk_core_regs/X      0.419    2.995 ^   (register, no leaf buffer)
+
+    clkbuf_3_0_0_clk_core_regs/X      0.403    2.627 ^
+    clkbuf_5_0_0_clk_core_regs/X      0.573    3.200 ^
+    clkbuf_leaf_47_clk_core_regs/X    0.443    3.643 ^
+
+The changes that were kept:
+
+* The macro tree gets clusters of 20 within 100 um
+  (``CTS_MACRO_CLUSTER_SIZE`` and ``CTS_MACRO_CLUSTER_DIAMETER``).
+* Each SRAM clock pin is moved to a stand-in flop at the pin before the tree
+  is built, so it is clustered with the registers beside it. It is moved back
+  after the build. Every SRAM clk1 now lies within the spread of its own
+  dout1 registers, for example bank 1 at 3.73 ns with its registers at 3.50
+  to 3.76 ns.
+* The H-tree start buffers (``clkbuf_0_*``) are removed with
+  ``clkbuf_regs_*``.
+* Sinks left on a branch net get a leaf buffer (51 of them), and each SRAM pin
+  gets one of its own.
+* Each tree below a mux gets its own root buffer, because one root for both
+  trunks drove 0.36 pF at 0.60 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+   * - base
+     - committed scripts, with repair
+     - 4.41 / 1.14
+     - 3.82 / 1.12
+   * - a
+     - gates and SRAM pins as stand-in flops, gates moved one level up
+     - 4.44 / 1.20
+     - 4.06 / 1.60
+   * - b
+     - as a, gates left at the leaves
+     - 4.38 / 1.17
+     - 3.71 / 1.25
+   * - c
+     - macro clusters of 20 within 100 um
+     - 4.17 / 1.25
+     - 3.50 / 1.13
+   * - d
+     - c without ``clkbuf_0_*``
+     - 3.96 / 1.25
+     - 3.28 / 1.13
+   * - e
+     - d with leaf buffers for sinks on branch nets
+     - 3.87 / 0.84
+     - 3.27 / 0.70
+   * - f
+     - e with SRAM pins as stand-in flops
+     - 3.92 / 0.67
+     - 3.17 / 0.50
+   * - g
+     - f with a root buffer per tree
+     - 3.76 / 0.50
+     - 3.05 / 0.57
+   * - h
+     - g from the proposed scripts, with repair
+     - 3.76 / 0.50
+     - 3.05 / 0.57
+
+Tried and dropped, each on top of g unless noted: macro clusters of 10 within
+60 um (4.06 / 0.85 on e), of 30 within 150 um (4.30 / 1.64 on d) and of 20
+within 150 um (3.90 / 0.62). Register clusters of 30 within 80 um gave
+3.86 / 0.59. Without the first branch buffers of the core trees, core read
+3.67 / 0.64. With fab's removed too (on d), fab went to 4.18 / 1.79. A root
+buffer per first branch gave 3.81 / 0.57 on core and 2.95 / 0.42 on fab.
+``set_max_fanout`` does not change the builder's limit of 15 sinks per
+H-tree region. Moving each gate one level up (run a) put up to 111 gates on
+one branch buffer (0.89 pF, 1.18 ns).
+
+Run h in every mode, after repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+   * - func_a
+     - 3.76 / 0.50
+     - 3.05 / 0.57
+   * - func_b
+     - 3.78 / 0.50
+     - 3.05 / 0.57
+   * - shift
+     - 3.24 / 0.50
+     - 3.06 / 0.57
+
+Setup after repair in func_a at the slow corner is +0.083 ns (baseline
++0.014), and hold is +0.051 ns with 105 hold buffers (baseline 115). The
+latest core sink is a map read register::
+
+    u_clock_mux.u_scan_mux/X               0.348    0.919 ^
+    clk_core_register_root/X               0.497    1.416 ^   (0.23 pF trunk)
+    clkbuf_1_1_0_clk_core_regs/X           0.499    1.915 ^
+    clkbuf_2_3_0_clk_core_regs/X           0.375    2.290 ^
+    clkbuf_3_7_0_clk_core_regs/X           0.405    2.696 ^
+    clkbuf_5_29_0_clk_core_regs/X          0.626    3.322 ^   (0.30 pF)
+    clkbuf_leaf_209_clk_core_regs/X        0.438    3.760 ^
+
+Skew now meets 0.6 ns on both trees in every mode, and clk_fab meets its
+insertion limit. clk_core still misses 3.5 ns by 0.26 ns in func_a and
+0.28 ns in func_b.
+
+Mux cells
+---------
+
+At these loads the mux cells are slower in their larger drives. On run g
+with ``replace_cell`` in a timing session (not in the RTL), the latest core
+sink moved as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Mux output (ns)
+     - Latest core sink, func_a / func_b (ns)
+   * - sdlclkp_4, or2_4, mux2_4 (RTL)
+     - 0.919
+     - 3.761 / 3.784
+   * - sdlclkp_4, or2_4, mux2_8
+     - 0.829
+     - 3.654 / 3.649
+   * - sdlclkp_1, or2_1, mux2_4
+     - 0.780
+     - 3.622 / 3.618
+   * - sdlclkp_1, or2_1, mux2_8
+     - 0.770
+     - 3.596 / 3.592
+
+None of these alone reaches 3.5 ns. The RTL was not changed, and the
+clock-gating checks, minimum pulse width and duty-cycle distortion of the
+smaller cells were not checked.
+
+Not run
+-------
+
+No global or detailed routing was run on the new tree, so the trunk rule on
+the added root and leaf buffers is untested in routing. The fast corner and
+the sign-off command were not run.
+
+Second-round scripts on the stitched placement (run ``ci-3``)
+--------------------------------------------------------------
+
+The second-round scripts, as committed with this record, rebuilt only the tree
+on the placement of run ``ci-2`` (build folder kept, ``make -C flow
+do-4_1_cts``, 6 threads)::
+
+    [INFO FLW-0988] 16 SRAM clock pins stand in as flops for the tree build.
+    [INFO FLW-0989] 53 leaf buffers added below branch buffers.
+    [INFO FLW-0981] After the tree: setup 0.196 ns WNS, 0.000 ns TNS, hold 0.050 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+   * - func_a
+     - 3.69 / 0.52 (insertion missed)
+     - 2.99 / 0.58
+   * - func_b
+     - 3.72 / 0.52 (insertion missed)
+     - 2.99 / 0.58
+   * - shift
+     - 3.17 / 0.52
+     - 3.01 / 0.58
+
+clk_fab meets both targets in every mode and clk_core meets skew in every
+mode, but clk_core insertion is 0.19 to 0.22 ns over 3.5 ns in the functional
+modes. The latest sink is a correlator register in the west region. The mux
+cell table above gives about 0.11 ns for a mux2_8, which is not enough alone;
+moving the clock pins and the mux toward the register tree's centre, at about
+(0.95, 0.85) mm, is the next floorplan step.

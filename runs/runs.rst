@@ -67,3 +67,13 @@ the slow corner unless a row says otherwise.
      - \-
      - 48.3% placed, 8 scan chains
      - clock_tree.rst
+   * - ci-3 (tree only, on ci-2)
+     - (second-round scripts)
+     - clock tree
+     - +0.196
+     - 0.000
+     - +0.050 (fast)
+     - \-
+     - \-
+     - clk_core 3.69 ns / 0.52 ns, clk_fab 2.99 / 0.58
+     - clock_tree.rst

@@ -79,16 +79,52 @@ global_connect
 detailed_placement
 utl::info FLW 986 "[llength $gates] clock gates moved to their registers, $clones copies added."
 
+# SRAM clock pins as register sinks
+#
+# The builder puts macro pins on a separate tree with its own clustering, and
+# there they arrived up to 0.5 ns after the registers that take their read
+# data. Each SRAM clock pin is moved to a stand-in flop at the pin for the
+# build, so it is clustered with the registers beside it. post_cts.tcl moves
+# it back and removes the flop.
+set ::sram_clock_standins {}
+set standin_master [[ord::get_db] findMaster sky130_fd_sc_hd__dfxtp_1]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin {clk0 clk1} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set standin [odb::dbInst_create $block $standin_master "[$inst getName]_${pin}_standin"]
+    [$standin findITerm CLK] connect $net
+    $iterm disconnect
+    lassign [$iterm getAvgXY] found x y
+    $standin setLocation $x $y
+    $standin setPlacementStatus PLACED
+    lappend ::sram_clock_standins [list $iterm $standin]
+  }
+}
+utl::info FLW 988 "[llength $::sram_clock_standins] SRAM clock pins stand in as flops for the tree build."
+
 # Clock nets for the tree builder
 #
 # Only the two scan-mux outputs are listed. The gates' outputs are left out,
 # so the builder treats each gate as a sink and builds nothing below it.
 # Left to find the nets itself, the builder balanced gated branches with 85
 # delay buffers and buffered the clock ports ahead of the mux.
+#
+# The gates still go on the builder's macro tree. Its default clusters of 4
+# up to 1,366 um wide left one leaf buffer driving 0.38 pF, so that tree gets
+# a cluster size and span of its own.
 set names {}
 foreach root {u_clock_mux.u_scan_mux u_clock_mux.u_fab_mux} {
   lappend names [[[[$block findInst $root] findITerm X] getNet] getName]
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_MACRO_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_MACRO_CLUSTER_DIAMETER) \
   -clk_nets [join $names " "]]
