@@ -68,7 +68,7 @@ the slow corner unless a row says otherwise.
      - 48.3% placed, 8 scan chains
      - clock_tree.rst
    * - ci-3 (tree only, on ci-2)
-     - (second-round scripts)
+     - 6ffc82d
      - clock tree
      - +0.196
      - 0.000
