@@ -41,7 +41,7 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - Reset synchronizers inside the chains reset whole domains during shift.
      - serious
      - Reset synchronizers pass the reset port through in test mode.
-     - scan shift simulation through every chain (planned)
+     - make scan-shift through all eight chains of the stitched placement: pass
    * - DR-6
      - A registered m_axis_tready made the output register repeat or drop beats.
      - serious
@@ -51,7 +51,7 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The insertion budget summed to exactly 3.5 ns and the far sinks lay 2.5 to 3.1 mm from the mux.
      - serious
      - Clock pins and mux at x = 1.3 mm south, west logic kept low, budget with the gate and 0.2 ns margin, tree trial on the first placement.
-     - clock-tree trial with make -C flow clock_report in three modes: 5.78 ns and 2.0 ns skew, open (runs/placement_trial.rst)
+     - clock-tree trial with make -C flow clock_report in three modes: 5.78 ns and 2.0 ns skew at first; 3.69 ns and 0.52 ns after two rounds, insertion still open in func_a and func_b (runs/clock_tree.rst)
    * - DR-8
      - Eight full-adder levels in one correlator stage took 12.22 ns.
      - serious
