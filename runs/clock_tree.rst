@@ -344,3 +344,41 @@ modes. The latest sink is a correlator register in the west region. The mux
 cell table above gives about 0.11 ns for a mux2_8, which is not enough alone;
 moving the clock pins and the mux toward the register tree's centre, at about
 (0.95, 0.85) mm, is the next floorplan step.
+
+Clock pins moved west (run ``pins-950``, not kept)
+--------------------------------------------------
+
+To test whether the run from the mux to the tree's root costs the last
+0.2 ns, the clock pins and the mux were moved to x = 0.95 mm on the south
+edge, under the histogram macro, near the register tree's centre, and the flow
+was rebuilt from synthesis with the second-round scripts. That needed a
+scratch copy of ``macro_place.tcl``, because the pins are placed in the
+channel east of the histogram macro and ``CLOCK_PIN_X`` is read only by the
+floorplan check::
+
+    [INFO FLW-0954] Placed timing: 1.417 ns WNS, 0.000 ns TNS
+    [INFO FLW-0981] After the tree: setup 0.645 ns WNS, 0.000 ns TNS, hold 0.050 ns
+    func_a core    3623     14     3.744    3.054    0.690  FAIL (latest at u_map.w1_word\[2\]$_DFF_P_/CLK)
+    func_a fab      869      2     3.051    2.382    0.669  FAIL (latest at u_host.list_word\[16\]$_DFFE_PN0P_/CLK)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pins at x = 1.265 mm (ci-3)
+     - Pins at x = 0.95 mm
+   * - clk_core insertion / skew, func_a
+     - 3.69 / 0.52
+     - 3.74 / 0.69
+   * - clk_fab insertion / skew
+     - 2.99 / 0.58
+     - 3.05 / 0.67
+
+The latest sink moved from the west correlator to the east end of the map
+cluster, and the time still goes in the same deep branch buffer and its leaf
+(``clkbuf_5_29``, 0.34 pF and 0.65 ns, then 0.50 ns), which do not depend on
+where the pins are. The pins stay where they were. The change in placed WNS
+shows that part of the difference is placement noise, and this was a single
+run. The remaining insertion is in the deep levels of the register tree, so
+the next step is the tree itself (a lighter level above the leaves, or our own
+trunk with fewer, more heavily loaded levels), not the floorplan.
