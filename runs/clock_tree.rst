@@ -382,3 +382,22 @@ shows that part of the difference is placement noise, and this was a single
 run. The remaining insertion is in the deep levels of the register tree, so
 the next step is the tree itself (a lighter level above the leaves, or our own
 trunk with fewer, more heavily loaded levels), not the floorplan.
+
+Global route on the ci-3 tree
+-----------------------------
+
+A global route with the stock settings (``make -C flow do-5_1_grt``, 8
+threads) on the ci-3 tree ran its 30 extra iterations and stopped with
+overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            710205        113529           15.99%             0 /  1 /  1
+    met2            598735        113427           18.94%             0 /  1 /  3
+    met3            453324         44825            9.89%             1 /  1 /  3
+    met4            281360         27931            9.93%             0 /  1 / 11
+    Total          2043624        299712           14.67%             1 /  4 / 18
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+That is 18 against the trial tree's 437, at under 20% usage on every layer, so
+the overflow is local. Where it lies was not read in this run; on the trial it
+sat just above the SRAM top edges. Detailed routing was not started.

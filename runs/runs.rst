@@ -77,3 +77,13 @@ the slow corner unless a row says otherwise.
      - \-
      - clk_core 3.69 ns / 0.52 ns, clk_fab 2.99 / 0.58
      - clock_tree.rst
+   * - ci-3 global route
+     - 6ffc82d
+     - global route (failed on overflow)
+     - \-
+     - \-
+     - \-
+     - 18
+     - \-
+     - 14.7% routing usage
+     - clock_tree.rst
