@@ -9,7 +9,7 @@ RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 # Checks that CI runs at every landing, in order
 CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad
 
-.PHONY: test $(CI_STEPS) cases synth cts clock-report placed-netlist signoff clean
+.PHONY: test $(CI_STEPS) cases synth cts route finish clock-report placed-netlist signoff own-checks clean
 
 test:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -29,9 +29,9 @@ model:
 cases:
 	python3 model/make_cases.py
 
-# Lock, design, bench and mutants on the RTL
+# Lock, design, bench, mutants and coverage on the RTL
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
 # Flow through placement
 synth:
@@ -42,6 +42,12 @@ place:
 
 cts:
 	$(FLOW) cts
+
+route:
+	$(FLOW) route
+
+finish:
+	$(FLOW) finish
 
 clock-report:
 	$(FLOW) clock_report
@@ -76,8 +82,37 @@ scan-shift: placed-netlist
 scan-shift-bad: placed-netlist
 	! bash tests/scan_shift/run.sh --broken $(PLACED_NETLIST)
 
-signoff:
-	signoff run $(CONFIG) -j $(NUM_CORES)
+# Full build to GDS, the sign-off command, then the project's own scripts on
+# the routed block. Every step runs; the target fails if any of them failed.
+FINAL_NETLIST = $(RESULTS)/6_final.v
+OWN_CHECKS = final-clock-report final-floorplan final-scan-shift four-state
+
+signoff: finish
+	@mkdir -p build/ci; failed=0; \
+	signoff run $(CONFIG) -j $(NUM_CORES) 2>&1 | tee build/ci/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
+
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step 2>&1 | tee build/ci/$$step.log; \
+			test $${PIPESTATUS[0]} -eq 0; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+final-clock-report:
+	$(FLOW) clock_report CLOCK_ODB=$(abspath $(RESULTS))/6_final.odb
+
+final-floorplan:
+	$(FLOW) check_floorplan CHECK_ODB=$(abspath $(RESULTS))/6_final.odb
+
+final-scan-shift:
+	bash tests/scan_shift/run.sh $(FINAL_NETLIST)
 
 clean:
 	rm -rf build/flow build/signoff build/ci

@@ -24,8 +24,8 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 OPENROAD ?= openroad
 PYTHON   ?= python3
 
-.PHONY: all synth floorplan place global_place cts clock_report clock_report_bad check_floorplan \
-	check_floorplan_bad sram_views clean
+.PHONY: all synth floorplan place global_place cts route finish clock_report clock_report_bad \
+	check_floorplan check_floorplan_bad sram_views input_dates clean
 
 all: place
 
@@ -40,22 +40,39 @@ $(SRAM_VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(FLOW_DIR)/s
 	mkdir -p $(SRAM_VIEWS)
 	$(PYTHON) $(FLOW_DIR)/scripts/sram_views.py lib $< $@
 
-synth: sram_views
+# A stage is rebuilt when the content of its inputs changes. Inputs whose
+# content equals that of the last complete build get an old date, so that a
+# fresh checkout reuses the results in WORK_HOME.
+INPUTS   = $(shell cd $(REPO_DIR) && git ls-files rtl constraints flow | grep -v '^flow/Makefile$$')
+MANIFEST = $(WORK_HOME)/inputs.sha256
+
+input_dates:
+	cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/input_dates.py restore $(MANIFEST) $(INPUTS)
+
+synth: sram_views input_dates
 	$(ORFS) synth
 
-floorplan: sram_views
+floorplan: sram_views input_dates
 	$(ORFS) floorplan
 
-place: sram_views
+place: sram_views input_dates
 	$(ORFS) place
 
 # Through global placement with its checks, for CI
-global_place: sram_views
+global_place: sram_views input_dates
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
-# Clock-tree trial on the placement
-cts: sram_views
+cts: sram_views input_dates
 	$(ORFS) cts
+
+route: sram_views input_dates
+	$(ORFS) route
+
+# Fill, final report, netlist and GDS; the manifest is written only here,
+# after a complete build
+finish: sram_views input_dates
+	$(ORFS) finish
+	cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/input_dates.py record $(MANIFEST) $(INPUTS)
 
 # Restart from a saved stage, for example: make -C flow do-3_3_place_gp
 do-%: sram_views

@@ -44,10 +44,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 12500
 export CLOCK_GATE_CELL      = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_GATE_MIN_FLOPS = 8
 
-# Floorplan
+# Floorplan: outline fixed at RTL freeze from the trial synthesis (plan, Floorplan)
+export DIE_AREA              = 0 0 2744.12 1836.96
+export CORE_AREA             = 10 10 2734.12 1826.96
 export TARGET_UTILIZATION    = 48
 export TARGET_ASPECT         = 1.5
-export CORE_MARGIN           = 10
 export MACRO_CHANNEL_MIN     = 40
 export MACRO_BUS_CHANNEL_MIN = 60
 export WEST_REGION_WIDTH     = 770
@@ -93,3 +94,19 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ahead of the SDC's reference pins, where report_checks -from never ends.
 # Each stage hook writes its own timing report instead.
 export SKIP_REPORT_METRICS = 1
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
+export GRT_LAYER_ADJUST     ?= 0.2 0.2 0.2 0.2
+export GLOBAL_ROUTE_ARGS    ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# Antenna repair runs in POST_GLOBAL_ROUTE_TCL with a ratio margin, so the
+# stock pass without one is left out.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Detailed route and finish
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_drt.tcl
+export USE_FILL              = 1
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl

@@ -100,13 +100,14 @@ set list_y [expr { $upper_y + $large_height + $rewrite_channel }]
 set thresholds_y [expr { $list_y + $large_height - $small_height }]
 set histogram_y $bottom_gap
 
-# A macro's top edge sits 0.8 um above a multiple of 6.9 um, where its pins
-# met the routing grid cleanly in earlier runs, so each macro moves down by
-# less than 6.9 um from its nominal place.
+# A macro's top edge sits on a global-routing cell boundary (6.9 um from the
+# die origin). A top edge 0.8 um into a cell took the vertical capacity of
+# that whole row of cells above the macro (18 overflows, all there), so each
+# macro moves down by less than 6.9 um from its nominal place.
 proc snapped_y { y height } {
   global core_y
   set top [expr { $core_y + $y + $height }]
-  set top [expr { floor(($top - 0.8) / 6.9) * 6.9 + 0.8 }]
+  set top [expr { floor($top / 6.9 + 1e-6) * 6.9 }]
   return [expr { round(($top - $height) * 200) / 200.0 }]
 }
 

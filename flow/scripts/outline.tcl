@@ -1,4 +1,4 @@
-# Core outline from the synthesized area, 3:2 at the starting utilization
+# Outline check: the fixed core against the starting utilization
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,27 +14,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization [expr { $::env(TARGET_UTILIZATION) / 100.0 }]
-set aspect $::env(TARGET_ASPECT)
-set core_area [expr { ($cell_area + $macro_area) / $utilization }]
-
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if { $site != "NULL" } {
-    break
-  }
+# The outline was derived from the trial synthesis at 48% and 3:2, and fixed
+# at RTL freeze. A netlist that has grown or shrunk by more than half a point
+# of utilization needs a new derivation, not a silent new outline.
+lassign $::env(CORE_AREA) x1 y1 x2 y2
+set core_area [expr { ($x2 - $x1) * ($y2 - $y1) }]
+set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
+utl::info FLW 920 [format "Outline: core %.2f x %.2f um, cells %.0f um2 + macros %.0f um2 give %.2f%%" \
+  [expr { $x2 - $x1 }] [expr { $y2 - $y1 }] $cell_area $macro_area $utilization]
+if { abs($utilization - $::env(TARGET_UTILIZATION)) > 0.5 } {
+  utl::error FLW 921 [format "Starting utilization %.2f%% is off the %s%% of the fixed outline." \
+    $utilization $::env(TARGET_UTILIZATION)]
 }
-set site_width [expr { double([$site getWidth]) / $dbu }]
-set row_height [expr { double([$site getHeight]) / $dbu }]
-set core_width [expr { round(sqrt($core_area * $aspect) / $site_width) * $site_width }]
-set core_height [expr { round(sqrt($core_area / $aspect) / $row_height) * $row_height }]
-
-set margin $::env(CORE_MARGIN)
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
-set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
-  [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
-
-utl::info FLW 920 [format "Outline: cells %.0f um2 + macros %.0f um2 at %.0f%% gives %.0f um2,\
- core %.2f x %.2f um" $cell_area $macro_area $::env(TARGET_UTILIZATION) $core_area \
-  $core_width $core_height]

@@ -115,12 +115,15 @@ detailed_placement
 
 # Trunk on met3 and met4 at double width and spacing
 #
-# Leaf nets keep the default rule, since they are short and many.
+# The rule goes on the root nets and the first three branch levels, which
+# carry the long wires. Deeper branch and leaf nets keep the default rule,
+# since they are short and many, and with the rule on every branch level the
+# global router stopped with GRT-0183 (heap underflow) on a level-4 net.
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 set trunks 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [regexp {^(clk_core_.*_root|clk_fab_.*_root|clkbuf_[0-9])} $name] } {
+  if { [regexp {^(clk_(core|fab)_.*_root|clkbuf_[1-3]_)} $name] } {
     assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
     incr trunks
   }
