@@ -9,7 +9,7 @@ RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 # Checks that CI runs at every landing, in order
 CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad
 
-.PHONY: test $(CI_STEPS) cases synth cts route finish clock-report placed-netlist signoff own-checks clean
+.PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks clean
 
 test:
 	@mkdir -p build/ci; passed=0; failed=0; \
@@ -48,6 +48,9 @@ route:
 
 finish:
 	$(FLOW) finish
+
+views:
+	$(FLOW) views
 
 clock-report:
 	$(FLOW) clock_report

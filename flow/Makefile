@@ -25,7 +25,7 @@ OPENROAD ?= openroad
 PYTHON   ?= python3
 
 .PHONY: all synth floorplan place global_place cts route finish clock_report clock_report_bad \
-	check_floorplan check_floorplan_bad sram_views input_dates clean
+	check_floorplan check_floorplan_bad sram_views input_dates views clean
 
 all: place
 
@@ -102,6 +102,57 @@ clock_report: sram_views
 clock_report_bad:
 	@! $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile clock_report CLOCK_ODB=$(RESULTS)/3_place.odb \
 		MODES=func_a WORK_HOME=$(WORK_HOME)
+
+# Hand-off views from the routed block, one OpenROAD session a view
+#
+# A Liberty model loads only its own corner's libraries and SPEF, because with
+# both corners in one session the fast model takes the slow delays.
+VIEWS        = $(WORK_HOME)/views
+VIEW_ODB    ?= $(RESULTS)/6_final.odb
+VIEW_SCRIPT  = $(FLOW_DIR)/scripts/views.tcl
+VIEW_MODES   = func_a func_b shift
+VIEW_CORNERS = slow fast
+FAST_LIBS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+	$(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
+VIEW_FILES   = $(VIEWS)/porrima_svs.gds $(VIEWS)/porrima_svs.lef $(VIEWS)/porrima_svs.v \
+	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/porrima_svs_$(c).spef) \
+	$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS)/porrima_svs_$(m)_$(c).lib)) \
+	$(foreach m,$(VIEW_MODES),$(VIEWS)/porrima_svs_$(m).sdc)
+
+# $(call run_view,LOG,SETTINGS)
+run_view = mkdir -p $(VIEWS)/logs && env ODB=$(VIEW_ODB) VIEW_DIR=$(VIEWS) NUM_CORES=$(NUM_CORES) $(2) \
+	$(OPENROAD) -no_init -exit $(VIEW_SCRIPT) > $(VIEWS)/logs/$(1).log 2>&1 \
+	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/porrima_svs.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/porrima_svs_%.sdc: $(MODE_SDC_DIR)/%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/porrima_svs.lef: $(VIEW_ODB) $(VIEW_SCRIPT)
+	$(call run_view,lef,VIEW=lef)
+
+$(VIEWS)/porrima_svs.v: $(VIEW_ODB) $(VIEW_SCRIPT)
+	$(call run_view,verilog,VIEW=verilog)
+
+$(VIEWS)/porrima_svs_slow.spef: $(VIEW_ODB) $(VIEW_SCRIPT)
+	$(call run_view,spef_slow,VIEW=spef CORNER=slow RC_RULES=$(RC_RULES).max.calibre)
+
+$(VIEWS)/porrima_svs_fast.spef: $(VIEW_ODB) $(VIEW_SCRIPT)
+	$(call run_view,spef_fast,VIEW=spef CORNER=fast RC_RULES=$(RC_RULES).min.calibre)
+
+$(VIEWS)/porrima_svs_%_slow.lib: $(VIEWS)/porrima_svs_slow.spef $(MODE_SDC_DIR)/%.sdc $(SLOW_LIBS) $(VIEW_SCRIPT)
+	$(call run_view,lib_$*_slow,VIEW=lib MODE=$* CORNER=slow SDC=$(MODE_SDC_DIR)/$*.sdc \
+		LIBS="$(SLOW_LIBS)" PARASITICS=$<)
+
+$(VIEWS)/porrima_svs_%_fast.lib: $(VIEWS)/porrima_svs_fast.spef $(MODE_SDC_DIR)/%.sdc $(FAST_LIBS) $(VIEW_SCRIPT)
+	$(call run_view,lib_$*_fast,VIEW=lib MODE=$* CORNER=fast SDC=$(MODE_SDC_DIR)/$*.sdc \
+		LIBS="$(FAST_LIBS)" PARASITICS=$<)
 
 # Placed design against the floorplan and scan targets
 CHECK_ODB ?= $(RESULTS)/3_place.odb
