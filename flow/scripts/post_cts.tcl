@@ -1,4 +1,4 @@
-# Tree clean-up, root buffers and trunk rule, then setup and hold repair
+# Tree clean-up, trunk drivers, branch twins and trunk rule, then setup and hold repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -80,13 +80,33 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 989 "$leaf leaf buffers added below branch buffers."
 
-# Root buffers beside the scan muxes
+# Split a list of {object x y} in two halves across its longer side
+proc split_in_two { items } {
+  if { [llength $items] < 2 } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 1 : 2 }] $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]]
+}
+
+# Trunk drivers beside the scan muxes
 #
 # The builder places its first buffer at the centre of the sinks, about 1 mm
 # from the mux, so the mux2_4 drove 0.24 pF at 1.06 ns slew and took 1.08 ns.
-# Each tree below a mux (registers, and gates on the macro tree) gets a
-# clkbuf_16 of its own one or two rows above the mux, because one buffer for
-# both trunks drove 0.36 pF at 0.60 ns.
+# Every trunk is therefore driven from one of the rows just above the mux.
+#
+# clk_fab has a root buffer per tree (registers, and gates on the macro tree).
+# clk_core is the tree at the insertion limit. Its register tree gets no root,
+# and the builder's first branch buffers are moved beside the mux to drive the
+# trunk themselves, which saves a stage of 0.50 ns. Its gate tree starts at
+# two places 0.6 mm apart, and one root for both drove 0.38 pF in 0.64 ns with
+# 0.59 ns of slew, so each half gets a root. The same moves on clk_fab raised
+# its skew from 0.58 ns to 0.74 and 0.80 ns.
 foreach {mux name} {u_scan_mux clk_core u_fab_mux clk_fab} {
   set inst [$block findInst u_clock_mux.$mux]
   lassign [$inst getLocation] x y
@@ -94,23 +114,93 @@ foreach {mux name} {u_scan_mux clk_core u_fab_mux clk_fab} {
   set registers {}
   set gates {}
   foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
     if { [string match "*_regs" [get_full_name [get_cells -of_objects $pin]]] } {
-      lappend registers $pin
+      lappend registers [list $pin $pin_x $pin_y]
     } else {
-      lappend gates $pin
+      lappend gates [list $pin $pin_x $pin_y]
     }
   }
   set row 1
-  foreach {pins tree} [list $registers register $gates gate] {
-    if { [llength $pins] == 0 } {
+  if { $name == "clk_core" } {
+    foreach register $registers {
+      set top [$block findInst [get_full_name [get_cells -of_objects [lindex $register 0]]]]
+      $top setLocation [expr { $x + 2 * $dbu }] [expr { $y + round(2.72 * $row * $dbu) }]
+      incr row
+    }
+    set trees {}
+    set part 0
+    foreach group [split_in_two $gates] {
+      lappend trees gate_$part $group
+      incr part
+    }
+  } else {
+    set trees [list register $registers gate $gates]
+  }
+  foreach {tree items} $trees {
+    if { [llength $items] == 0 } {
       continue
     }
     set location [list [expr { double($x) / $dbu + 2.0 }] [expr { double($y) / $dbu + 2.72 * $row }]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $net_name -load_pins $pins \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $net_name -load_pins [lmap item $items { lindex $item 0 }] \
       -location $location -buffer_name ${name}_${tree}_root -net_name ${name}_${tree}_trunk
     incr row
   }
 }
+
+# Twins for heavily loaded branch buffers
+#
+# Above the leaves a branch buffer drove up to 18 leaf buffers, or a net
+# 1.2 mm wide, 0.28 pF in all, and took 0.57 ns with 0.41 ns of slew into its
+# leaves. Each branch buffer over 0.15 pF gets a twin on the same input, one
+# row up, and the twin takes the half of the loads on one side of their longer
+# extent. Buffers fed straight from a mux are left alone, because their load
+# is the trunk wire and a twin would only repeat it.
+estimate_parasitics -placement
+set mux_nets {}
+foreach mux {u_scan_mux u_fab_mux} {
+  lappend mux_nets [[[[$block findInst u_clock_mux.$mux] findITerm X] getNet] getName]
+}
+set heavy {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_[0-9]+_} [$inst getName]] || [[[$inst findITerm A] getNet] getName] in $mux_nets } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if { [sta::Net_capacitance [get_nets [$net getName]] [sta::cmd_scene] max] > 0.15e-12 } {
+    lappend heavy $inst
+  }
+}
+set twins 0
+foreach inst $heavy {
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found load_x load_y
+      lappend loads [list $iterm $load_x $load_y]
+    }
+  }
+  if { [llength $loads] < 2 } {
+    continue
+  }
+  set twin [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block "[$net getName]_twin"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  foreach load [lindex [split_in_two $loads] 1] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lassign [$inst getLocation] x y
+  $twin setLocation $x [expr { $y + round(2.72 * $dbu) }]
+  $twin setPlacementStatus PLACED
+  incr twins
+}
+global_connect
+utl::info FLW 990 "$twins heavily loaded branch buffers got a twin."
 detailed_placement
 
 # Trunk on met3 and met4 at double width and spacing
