@@ -72,7 +72,7 @@ route: sram_views input_dates
 # after a complete build
 finish: sram_views input_dates
 	$(ORFS) finish
-	cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/input_dates.py record $(MANIFEST) $(INPUTS)
+	cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/input_dates.py record $(MANIFEST)
 
 # Restart from a saved stage, for example: make -C flow do-3_3_place_gp
 do-%: sram_views

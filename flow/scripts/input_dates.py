@@ -27,21 +27,28 @@ def read_manifest(path):
 
 def main():
     if len(sys.argv) < 3 or sys.argv[1] not in ("restore", "record"):
-        sys.exit("usage: input_dates.py restore|record MANIFEST FILE...")
+        sys.exit("usage: input_dates.py restore MANIFEST FILE... | record MANIFEST")
     action, manifest_path, files = sys.argv[1], sys.argv[2], sys.argv[3:]
+    # The contents are taken when the build starts and kept as the manifest
+    # only once it has finished, so an input edited during a build counts as
+    # changed next time.
+    pending = manifest_path + ".pending"
     if action == "record":
-        os.makedirs(os.path.dirname(os.path.abspath(manifest_path)), exist_ok=True)
-        with open(manifest_path, "w") as handle:
-            for path in files:
-                handle.write(f"{digest(path)} {path}\n")
+        if not os.path.exists(pending):
+            sys.exit(f"{pending} is missing: no build was started through input_dates.py restore")
+        os.replace(pending, manifest_path)
         return
     manifest = read_manifest(manifest_path)
     changed = 0
-    for path in files:
-        if manifest.get(path) == digest(path):
-            os.utime(path, (OLD_DATE, OLD_DATE))
-        else:
-            changed += 1
+    os.makedirs(os.path.dirname(os.path.abspath(manifest_path)), exist_ok=True)
+    with open(pending, "w") as handle:
+        for path in files:
+            content = digest(path)
+            handle.write(f"{content} {path}\n")
+            if manifest.get(path) == content:
+                os.utime(path, (OLD_DATE, OLD_DATE))
+            else:
+                changed += 1
     print(f"input_dates: {len(files) - changed} inputs unchanged, {changed} new or changed")
 
 
