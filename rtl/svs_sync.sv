@@ -178,9 +178,16 @@ module svs_sync #(
       end
     end
 
+    // The sum is registered inside the tree, because as an element of the
+    // shared array synthesis merged the eight registers into two memory
+    // words, and their bits no longer carried the RTL's names.
+    logic signed [WIDTH-1:0] sum;
+
     always_ff @(posedge clk) begin
-      correlation[phase] <= stage[TREE_LEVELS].operand[0] + stage[TREE_LEVELS].operand[1];
+      sum <= stage[TREE_LEVELS].operand[0] + stage[TREE_LEVELS].operand[1];
     end
+
+    assign correlation[phase] = sum;
   end
 
   // Threshold and peak
