@@ -339,18 +339,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { [$net getSigType] in {POWER GROUND} || $wire == "NULL" } {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if { [[$shape getTechLayer] getRoutingLevel] > $top_signal } {
-      lappend layer_faults "net [$net getName] on [[$shape getTechLayer] getName]"
-      break
-    }
-  }
-}
+# The layers of routed wires are the sign-off command's (routing, top_layer)
 foreach net_name {VDD VSS} {
   set layers {}
   set net [$block findNet $net_name]

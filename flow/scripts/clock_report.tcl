@@ -51,7 +51,10 @@ proc trace_sinks { root_pin } {
         set master_name [$master getName]
         set pin [[$iterm getMTerm] getName]
         set full "[$inst getName]/$pin"
-        if { [$master isBlock] && [regexp {^clk[01]$} $pin] } {
+        if { [regexp {__diode_} $master_name] } {
+          # Antenna diodes from routing load the net but end no path
+          continue
+        } elseif { [$master isBlock] && [regexp {^clk[01]$} $pin] } {
           lappend sinks $full
         } elseif { [regexp {__(s?e?df|dl)} $master_name] && [string match CLK* $pin] } {
           lappend sinks $full
