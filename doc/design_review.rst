@@ -86,7 +86,7 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - Holding wr_inhibit in test mode needs an OR after its register.
      - minor
      - Stated as an exception, about 6.9 ns left of the 5.6 ns budget.
-     - output timing of wr_inhibit at sign-off (planned)
+     - sign-off run of pass 1 (runs/routing.rst): setup met on every endpoint, wr_inhibit included, in func_a and func_b at ss, tt and ff, worst +0.602 ns
    * - DR-15
      - Dump reads could stall the ordered map pipeline while tready was low.
      - minor
@@ -101,7 +101,7 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The mux's duty distortion costs the half-cycle read about 0.5 ns.
      - minor
      - In the read budget.
-     - SRAM read paths in placed timing at the slow corner, met (estimate on the typical SRAM view); sign-off planned
+     - SRAM read paths met at sign-off in pass 1 at ss, tt and ff (worst setup of the block +0.602 ns); estimates, because the SRAM views are typical only
    * - DR-18
      - The unit estimates add to 35,000 cells.
      - minor

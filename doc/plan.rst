@@ -384,8 +384,13 @@ computes it. The macros take 4 x 284,540 + 2 x 284,540 + 2 x 190,713 um2,
     core area = (2.089 + 0.45) / 0.48 = 5.29 mm2
     width = sqrt(1.5 x 5.29) = 2.82 mm, height = 1.88 mm
 
-The trial synthesis gives the real cell area, and the outline is fixed from
-it at RTL freeze.
+The trial synthesis gave 0.286 mm2 of cells with the scan flops, so at 48%
+the core is (2.089 + 0.286) / 0.48 = 4.947 mm2, or 2724.1 x 1817.0 um at 3:2.
+The outline was fixed at RTL freeze with those figures. The die is 2744.12 x
+1836.96 um, and the core starts 10 um inside it, which leaves 2723.7 x
+1814.2 um of rows (48.06% at the floorplan). The flow takes the outline as
+given and stops if the synthesized area moves the starting utilization by
+more than half a point.
 
 Every macro has pins on all four edges, so none is placed against the core
 edge or another macro. Port 0 pins are on the south and west edges, port 1 on
