@@ -87,3 +87,23 @@ the slow corner unless a row says otherwise.
      - \-
      - 14.7% routing usage
      - clock_tree.rst
+   * - run A (ci-3 with congestion allowed)
+     - 12915c6
+     - global route (stopped in the incremental route, GRT-0232)
+     - \-
+     - \-
+     - \-
+     - 18
+     - \-
+     - \-
+     - routing.rst
+   * - pass 1
+     - 1d3d069
+     - GDS and full sign-off (FAIL: rtl, drc, lvs, slack, clocks, electrical, record)
+     - +0.602 (sign-off, ss)
+     - 0.000
+     - -0.901 (func_b, ss)
+     - 0
+     - 0 router markers
+     - 49.98% with fill and taps, 333,671 um2 of cells
+     - routing.rst
