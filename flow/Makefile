@@ -11,8 +11,11 @@ PDK_ROOT  ?= /opt/pdk
 
 export FLOW_HOME PDK_ROOT
 
+# The platform's config sets KLAYOUT_TECH_FILE after ours, so the stream's
+# layer map (below) is passed on the command line.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	KLAYOUT_TECH_FILE=$(KLAYOUT_TECH)
 
 RESULTS  = $(WORK_HOME)/results/sky130hd/porrima_svs/base
 LOGS     = $(WORK_HOME)/logs/sky130hd/porrima_svs/base

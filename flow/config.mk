@@ -109,5 +109,4 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_drt.tcl
 export USE_FILL              = 1
-export KLAYOUT_TECH_FILE     = $(WORK_HOME)/klayout_tech/sky130hd.lyt
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl
