@@ -128,3 +128,111 @@ and the four-state run passed. The clock report stopped on the antenna diodes
 of the routed clock nets, and the floorplan check on a call that the routed
 wires do not support. Both scripts are mended (diodes are loads; routed
 layers are left to the sign-off command's routing check).
+
+Pass 3: RTL fix and the new tree scripts
+----------------------------------------
+
+Pass 3 is a clean build of commit ed96c37 (``make -C flow finish``, 8
+threads, 100 minutes): the correlation sums registered in their trees, the
+tree scripts of commit 031cbd6 (clk_core trunk driven by its first branch
+buffers, two gate roots, twins on branches over 0.15 pF) and the fill map.
+Pass 2, the same tree scripts on the pass-1 placement, was stopped in
+detailed route once pass 3 had started; its global route had no overflow and
+setup 0.000 ns at ss.
+
+::
+
+    [INFO FLW-0954] Placed timing: 1.051 ns WNS, 0.000 ns TNS
+    [INFO FLW-0990] 32 heavily loaded branch buffers got a twin.
+    [INFO FLW-0981] After the tree: setup 0.796 ns WNS, 0.000 ns TNS, hold 0.050 ns
+    Total          2054417        273708           13.32%             0 /  0 /  0
+    [INFO FLW-1103] 5_1_grt timing (ns): setup slow 0.113, hold slow 0.189, setup fast 4.431, hold fast 0.023
+    [INFO FLW-1110] Detailed route: 0 router markers, 0 nets with antenna violations.
+
+Clock report on the routed block (placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+   * - func_a
+     - 3.51 / 0.56 (insertion missed by 0.01)
+     - 2.94 / 0.61 (skew missed by 0.01)
+   * - func_b
+     - 3.55 / 0.56 (insertion missed by 0.05)
+     - 2.94 / 0.61
+   * - shift
+     - 3.00 / 0.56
+     - 2.95 / 0.61
+
+Against pass 1 the new tree scripts took 0.27 ns off clk_core and 0.35 ns off
+clk_fab's skew. The latest clk_core sink is a bank 1 read register, and the
+latest clk_fab sink the host's hand-toggle synchronizer.
+
+The full sign-off run on pass 3 (``signoff run signoff/porrima_svs.toml
+--record``, 12 jobs, 35 minutes) ended in SIGNOFF FAIL with 24 checks passed.
+The rtl check now passes, and so do bench, gatesim, coverage, mutants,
+equivalence, structure, crossings, placement, macros, grid, routing,
+antenna, power, IR, corners, parasitics, constraints, exceptions and SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - drc, lvs
+     - gds/wires: the GDS lacks the met2 to met5 fill. The platform's config
+       set KLAYOUT_TECH_FILE after ours, so the run-time map was not used. The
+       kit's deck found no marker, and opens, shorts, ports and devices passed.
+   * - slack
+     - hold -0.962 ns (func_b, ss), -0.617 ns (tt) and -0.467 ns (ff) on
+       u_clock_mux.u_sync_b.q to u_cmd.u_mux_sync.meta[1]; hold -0.013 ns in
+       shift at ff on u_rewrite.hand_toggle[1] to u_host.u_hand_sync.meta[1];
+       removal -0.007 ns at tt on two u_cmd.taken_count resets
+   * - clocks
+     - u_sync_a and u_sync_b clocked from the ports with no tree; clock-pin
+       slew at tt 399 ps on u_host.hand_seen[0] (543 of 4,480 pins over
+       150 ps)
+   * - electrical
+     - slew at ss on 30 pins (worst u_grade.u_thresholds.u_macro/din0[2],
+       2.17 ns), capacitance at ss on 10, SRAM dout1 at tt on 2 (30.1 fF for
+       27.6 fF), no input buffer on clk_a, clk_b and clk_scan
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Pass 1
+     - Pass 3
+   * - setup slack, worst (func_a, ss)
+     - +0.602 ns
+     - +0.630 ns
+   * - hold slack, worst (func_b, ss)
+     - -0.901 ns
+     - -0.962 ns
+   * - hold slack, func_a at ss / tt / ff
+     - -0.027 / -0.118 / -0.059 ns
+     - +0.019 / -0.007 / +0.001 ns
+   * - clock-pin slew at tt
+     - 322 ps
+     - 399 ps
+   * - slew / capacitance misses at ss
+     - 226 / 20 pins
+     - 30 / 10 pins
+   * - wire length, vias
+     - 2.033 m, 288,249
+     - 1.903 m, 280,646
+   * - power, IR drop
+     - 113.2 mW, 0.05%
+     - 113.2 mW, 0.05%
+
+The GDS was then streamed again from the pass-3 DEF with the map passed on
+ORFS's command line, and holds 287,031 / 299,373 / 336,430 / 79,328 fill
+shapes on 41/28, 34/28, 51/28 and 59/28. Sign-off has not read that GDS yet,
+and the DRC deck has not been run with the fill in place.
+
+The project's own scripts on pass 3: the floorplan check (48.02% at the
+floorplan), scan shift through all eight chains and the four-state run pass.
+The clock report fails as in the table above. No ECO has been made.

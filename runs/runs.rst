@@ -107,3 +107,13 @@ the slow corner unless a row says otherwise.
      - 0 router markers
      - 49.98% with fill and taps, 333,671 um2 of cells
      - routing.rst
+   * - pass 3
+     - ed96c37
+     - GDS and full sign-off (FAIL: drc, lvs, slack, clocks, electrical)
+     - +0.630 (sign-off, ss)
+     - 0.000
+     - -0.962 (func_b, ss); func_a -0.007 (removal, tt)
+     - 0
+     - 0 router markers
+     - 49.88% with fill and taps, 328,905 um2 of cells
+     - routing.rst
