@@ -230,8 +230,9 @@ antenna, power, IR, corners, parasitics, constraints, exceptions and SDC.
 
 The GDS was then streamed again from the pass-3 DEF with the map passed on
 ORFS's command line, and holds 287,031 / 299,373 / 336,430 / 79,328 fill
-shapes on 41/28, 34/28, 51/28 and 59/28. Sign-off has not read that GDS yet,
-and the DRC deck has not been run with the fill in place.
+shapes on 41/28, 34/28, 51/28 and 59/28. On that GDS ``signoff run --only
+drc,lvs`` passed lvs in full (12 of 12 items but the pending row, 21 minutes).
+Its drc run had not ended when this record was written.
 
 The project's own scripts on pass 3: the floorplan check (48.02% at the
 floorplan), scan shift through all eight chains and the four-state run pass.
