@@ -231,7 +231,8 @@ antenna, power, IR, corners, parasitics, constraints, exceptions and SDC.
 The GDS was then streamed again from the pass-3 DEF with the map passed on
 ORFS's command line, and holds 287,031 / 299,373 / 336,430 / 79,328 fill
 shapes on 41/28, 34/28, 51/28 and 59/28. On that GDS ``signoff run --only
-drc,lvs`` passed lvs in full (12 of 12 items but the pending row, 21 minutes).
+drc,lvs`` passed every lvs item in 21 minutes. Its only failure was the
+pending row itself, with no miss left under it, and the row is removed.
 Its drc run had not ended when this record was written.
 
 The project's own scripts on pass 3: the floorplan check (48.02% at the
