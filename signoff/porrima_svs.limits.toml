@@ -101,3 +101,8 @@ min = 0.99
 [[goal]]
 figure = "bench_inhibit_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze: 3:2 at 48% utilization of cells and macros, die 2744.12 x 1836.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 5041000
