@@ -233,7 +233,17 @@ ORFS's command line, and holds 287,031 / 299,373 / 336,430 / 79,328 fill
 shapes on 41/28, 34/28, 51/28 and 59/28. On that GDS ``signoff run --only
 drc,lvs`` passed every lvs item in 21 minutes. Its only failure was the
 pending row itself, with no miss left under it, and the row is removed.
-Its drc run had not ended when this record was written.
+Its drc run had not ended when that session stopped, so ``signoff run
+--only drc`` was run again on the same GDS (4 threads, 31 minutes). The
+kit's deck ran its 236 rules with no marker, gds/wires and gds/cells passed,
+and the only failure was again the pending row, which is removed::
+
+    gds/wires   pass   0 shapes of the database are missing from the GDS
+    gds/cells   pass   0 cells differ between the GDS and the database
+    deck        pass   ran 236 KLayout rules
+    drc_violations = 0
+
+The SRAM macros are black boxes to the deck, and density was not checked.
 
 The project's own scripts on pass 3: the floorplan check (48.02% at the
 floorplan), scan shift through all eight chains and the four-state run pass.
