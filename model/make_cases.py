@@ -44,8 +44,8 @@ def registers(sync_len, **values):
     return packets, settings
 
 
-def table(zones):
-    words = list(zones) + [PATTERN & 0xFFFFFFFF, PATTERN >> 32]
+def table(zones, pattern=PATTERN):
+    words = list(zones) + [pattern & 0xFFFFFFFF, pattern >> 32]
     return model.table_write(0, words)
 
 
@@ -543,8 +543,116 @@ def pattern_change(sync_len):
     return scenario
 
 
+def repeated_word_response(signs, words=8):
+    """Correlation of a run of one repeated word from a cleared history, as a matrix on its samples."""
+    columns = []
+    for lane in range(8):
+        x = np.zeros(8 * words, dtype=np.int64)
+        x[lane::8] = 1
+        columns.append(model.correlate(model.filter_samples(x, 0), signs))
+    return np.array(columns).T
+
+
+def repeated_first_word(sync_len, negated, threshold, rng, usable):
+    """A pattern and a word that, repeated, correlates 2 to 6 below the threshold as the
+    first word of a scan and at least 16 below it at every later word."""
+    mask = (1 << sync_len) - 1
+    for _ in range(400):
+        pattern = 0
+        while bin(pattern & mask).count("1") != sync_len - negated:
+            pattern = (rng.next() | rng.next() << 32) & ((1 << 48) - 1)
+        if not usable(pattern):
+            continue
+        response = repeated_word_response(model.pattern_signs(pattern, sync_len))
+
+        def score(stored):
+            first = int((response[:8] @ stored).max())
+            later = int((response[8:] @ stored).max())
+            return abs(first - (threshold - 4)) + 3 * max(0, later - (threshold - 16)), first, later
+
+        for _ in range(20):
+            stored = np.array([rng.between(-32, 31) for _ in range(8)], dtype=np.int64)
+            best, first, later = score(stored)
+            for _ in range(400):
+                if threshold - 6 <= first <= threshold - 2 and later < threshold - 16:
+                    return pattern, model.pack_words(stored)[0]
+                trial = stored.copy()
+                lane = rng.below(8)
+                trial[lane] = max(-32, min(31, trial[lane] + rng.choice((-3, -2, -1, 1, 2, 3))))
+                trial_score = score(trial)
+                if trial_score[0] <= best:
+                    stored = trial
+                    best, first, later = trial_score
+    raise AssertionError("no repeated first word found below %d" % threshold)
+
+
+def pattern_load(sync_len):
+    scenario = Scenario("pattern_load", sync_len)
+    rng = Xorshift(113)
+    threshold = 16 * min(sync_len, 32)
+    setup, settings = registers(sync_len, CORR_THRESHOLD=threshold, WEDGE_WORDS=40, MAP_BASE=0, ZONE_SHIFT=2)
+    first_wedges = script_wedges(6, 0, "gmgbbggh", rng)
+    second_wedges = script_wedges(7, 300, "ggmgqgbgmb", rng)
+
+    def written(pattern, wedges, trail_words, seed):
+        writer = model.WaveformWriter(pattern, sync_len, mark_amplitude=MARK_AMPLITUDE, noise_seed=seed)
+        words, marks_written = writer.write_scan(wedges, 40, trail_words=trail_words)
+        records = model.decode_scan(words, settings, pattern, sync_len)
+        try:
+            model.check_written(wedges, marks_written, records)
+        except AssertionError:
+            return None, None
+        return words, records
+
+    # The first pattern negates 8 more terms than the second, so a first word correlated with the
+    # second pattern's terms but the first one's negation count comes out 8 higher, above threshold.
+    new_negated = (sync_len - 8) // 2
+    new_pattern, lead = repeated_first_word(sync_len, new_negated, threshold, rng,
+                                            lambda pattern: written(pattern, second_wedges, 32, 1132)[0] is not None)
+    second_words, _ = written(new_pattern, second_wedges, 32, 1132)
+    mask = (1 << sync_len) - 1
+    first_words = None
+    while first_words is None:
+        old_pattern = 0
+        while bin(old_pattern & mask).count("1") != sync_len - new_negated - 8:
+            old_pattern = (rng.next() | rng.next() << 32) & ((1 << 48) - 1)
+        first_words, records = written(old_pattern, first_wedges, 0, 1131)
+
+    # Scan 0 is cut after the word that makes its last record. Scan 1 starts on one of the repeated
+    # words, wherever its queued START acts, and its last wedge is bad so that losing it shows.
+    cut = records[len(first_wedges) - 1].made_at + 1
+    repeated = 64
+    words = first_words[:cut] + [lead] * repeated + second_words
+    pattern_words = [new_pattern & 0xFFFFFFFF] + ([new_pattern >> 32] if sync_len > 32 else [])
+    phase0 = setup + [table([STANDARD] * 16, old_pattern), model.start(len(first_wedges)),
+                      model.table_write(16, pattern_words), model.start(len(second_wedges))]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), len(words) - 32,
+                         restart=(cut, cut + repeated - 8)))
+
+    scenario.final_packets = [model.map_dump(6, 2), model.hist_dump(), model.status()]
+    return scenario
+
+
+def drop_count(sync_len):
+    scenario = Scenario("drop_count", sync_len)
+    scenario.hold_lists = True
+    rng = Xorshift(127)
+    setup, settings = registers(sync_len, WEDGE_WORDS=40, MAP_BASE=0, REASSIGN_LEN=0)
+    writer = ScanWriter("drop_count", sync_len, settings, seed=1271)
+
+    # one entry a wedge: 1,024 fill both lists and the other 17 are dropped, an odd count
+    all_bad = model.thresholds_word(amp_bad=255, amp_marg=255, pes_marg=255, pes_bad=255)
+    wedges = script_wedges(9, 1, "g" * 1041, rng, sector_step=2)
+    words, wedge_end = writer.write(wedges)
+    phase0 = setup + [table([all_bad] * 16), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    scenario.final_packets = [model.map_dump(9, 1), model.status()]
+    return scenario
+
+
 CASES = [workload, post_reset, mux, fab_reset_scan_b, table_rewrite, errors, errors_lists, backpressure,
-         marks, pattern_change]
+         marks, pattern_change, pattern_load, drop_count]
 
 
 def main():

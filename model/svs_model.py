@@ -749,14 +749,17 @@ class Segment:
     """Sample words driven on one clock after the packets of the same phase.
 
     wedge_end is the number of words up to the end of the last wedge slot, and
-    continues marks words that carry on the scan of the previous segment."""
+    continues marks words that carry on the scan of the previous segment.
+    restart = (first, last) lets a START queued behind the segment's scan act
+    inside the segment, its scan starting at any of those words."""
 
-    def __init__(self, packets, words=(), settle=0, wedge_end=None, continues=False):
+    def __init__(self, packets, words=(), settle=0, wedge_end=None, continues=False, restart=None):
         self.packets = list(packets)
         self.words = list(words)
         self.settle = settle
         self.wedge_end = len(self.words) if wedge_end is None else wedge_end
         self.continues = continues
+        self.restart = restart
 
 
 class Scenario:
@@ -840,7 +843,10 @@ def simulate(scenario, count_starts):
             if segment.continues == (block.scan.first_line is None):
                 raise AssertionError("%s: segment %d does not match its scan" % (scenario.name, index))
             meta_segments.append((len(samples), len(segment.words), block.format, segment.settle))
-            block.feed(segment.words, len(samples))
+            if segment.restart is None:
+                block.feed(segment.words, len(samples))
+            else:
+                restart_scan(block, segment, len(samples), scenario.name)
             samples.extend(segment.words)
             if block.scan is None:
                 block.run_engine()
@@ -871,6 +877,36 @@ def simulate(scenario, count_starts):
     meta.append(block.host_updates)
     meta.append(block.classifier_updates)
     return CaseResult(samples, host, expected, meta, block)
+
+
+def restart_scan(block, segment, first_line, name):
+    """Ends the segment's scan, acts on the commands behind it and starts the next scan.
+
+    The ports do not fix the word at which the queued START takes effect, so the
+    new scan is decoded from every word of the restart range and must give the
+    same records, placed by absolute word, from each."""
+    first, last = segment.restart
+    block.feed(segment.words[:first], first_line)
+    if block.scan is not None:
+        raise AssertionError("%s: the scan has not ended by word %d of its segment" % (name, first))
+    block.run_engine()
+    scan = block.scan
+    if scan is None:
+        raise AssertionError("%s: no START acts in the restart range" % name)
+
+    def placed(start):
+        records = decode_scan(segment.words[start:], scan.registers, scan.pattern, scan.sync_len, scan.count)
+        if len(records) < scan.count:
+            raise AssertionError("%s: a scan started at word %d makes only %d records" % (name, start, len(records)))
+        return [(record.matched, record.track, record.sector, record.amplitudes, start + record.made_at,
+                 None if record.mark is None else 8 * start + record.mark,
+                 None if record.window_end is None else start + record.window_end) for record in records]
+
+    reference = placed(first)
+    for start in range(first + 1, last + 1):
+        if placed(start) != reference:
+            raise NotExact("%s: the scan started at word %d differs from one started at word %d" % (name, start, first))
+    block.feed(segment.words[first:], first_line + first)
 
 
 def write_case(result, folder):

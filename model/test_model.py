@@ -177,6 +177,20 @@ def test_dump_during_scan_must_be_exact():
         raise AssertionError("a dump racing the scan was taken as exact")
 
 
+def test_restart_must_not_depend_on_the_start_word():
+    scenario = make_cases.pattern_load(model.SYNC_LEN)
+    segment = scenario.segments[0]
+    first, last = segment.restart
+    # a start on the last copies sees the next scan's lead words with too short a history
+    segment.restart = (first, last + 8)
+    try:
+        model.run_scenario(scenario)
+    except model.NotExact:
+        pass
+    else:
+        raise AssertionError("a queued START whose start word changes the records was taken as exact")
+
+
 def test_cases_regenerate():
     for build in make_cases.CASES:
         scenario = build(model.SYNC_LEN)

@@ -1020,11 +1020,10 @@ module porrima_svs_tb;
 
   task automatic run_errors();
     run_case("errors", 1);
-    if (file_exists({case_root, "/errors_lists/meta.hex"})) begin
-      hold_until_final = 1;
-      run_case("errors_lists", 1);
-      hold_until_final = 0;
-    end
+    hold_until_final = 1;
+    run_case("errors_lists", 1);
+    run_case("drop_count", 1);
+    hold_until_final = 0;
   endtask
 
   // rst_fab_n in a format B scan, wr_inhibit through rst_core_n, FORMAT B after rst_fab_n
@@ -1593,6 +1592,9 @@ module porrima_svs_tb;
       "table": begin
         run_case("table_rewrite", 1);
         run_case("pattern_change", 1);
+        // The second scan of pattern_load must get a sample word in its first cycle, whenever it starts.
+        gap_percent = 0;
+        run_case("pattern_load", 1);
       end
       "scan_control": run_scan_control();
       "errors": run_errors();
