@@ -22,10 +22,14 @@ export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_KIT)/gds/$(m).gds)
 
 # Corners
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-export CORNERS        = slow fast
+# Sign-off checks hold and clock slew at the typical corner too, so the flow
+# repairs and checks at all three.
+export CORNERS        = slow typ fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 export RC_RULES_SLOW  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RC_RULES_TYP   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 export RC_RULES_FAST  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 export RCX_RULES      = $(RC_RULES_SLOW)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
@@ -80,10 +84,16 @@ export TNS_END_PERCENT        = 100
 
 # Clock tree
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CLOCK_GATE_MAX_SINKS   = 24
-export CLOCK_GATE_MAX_SPAN    = 120
-export CTS_CLUSTER_SIZE       = 20
-export CTS_CLUSTER_DIAMETER   = 50
+export CLOCK_GATE_MAX_SINKS   = 12
+export CLOCK_GATE_MAX_SPAN    = 70
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 40
+export CLOCK_LEAF_SPAN        = 80
+export CLOCK_BRANCH_CAP       = 0.08
+export CLOCK_MUX_CAP          = 0.05
+export CLOCK_SKEW_TARGET      = 0.52
+export CLOCK_SLEW_TARGET      = 0.125
+export CLOCK_SLEW_LIMIT       = 0.150
 export CTS_MACRO_CLUSTER_SIZE     = 20
 export CTS_MACRO_CLUSTER_DIAMETER = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -24,7 +24,16 @@ read_sdc $::env(SDC)
 unset -nocomplain ::env(CORNERS)
 source $script_dir/layer_rc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if { [info exists ::env(SPEF)] && $::env(SPEF) != "" } {
+  if { ![file readable $::env(SPEF)] } {
+    utl::error FLW 963 "clock_report cannot read $::env(SPEF)."
+  }
+  read_spef $::env(SPEF)
+  set parasitics "extracted parasitics ([file tail $::env(SPEF)])"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
 # Each tree below a scan mux is one domain. Insertion is the latest rising
 # arrival at a register or SRAM clock pin, from the clock port through the mux,
@@ -91,7 +100,7 @@ report_checks -path_delay max > /dev/null
 
 set failures 0
 set macro_pins 0
-puts "Clock report, mode $mode, slow corner with the SDC's derates"
+puts "Clock report, mode $mode, slow corner with the SDC's derates, $parasitics"
 puts [format "%-6s %-5s %6s %6s %9s %8s %8s  %s" mode tree sinks macros insertion earliest skew result]
 foreach {tree root} {core u_clock_mux.u_scan_mux/X fab u_clock_mux.u_fab_mux/X} {
   lassign [trace_sinks $root] sinks others buffers

@@ -4,7 +4,8 @@ set ::rule_layers {1 li1 2 met1 3 met2 4 met3 5 met4 6 met5}
 
 # Each layer takes the rules' resistance at minimum width and the capacitance of
 # a wire over substrate with a neighbour on each side at twice the minimum
-# spacing, about what a routed net sees. Slow reads the max rules, fast the min.
+# spacing, about what a routed net sees. Slow reads the max rules, typ the
+# nominal and fast the min.
 proc read_rc_rules { path } {
   set handle [open $path]
   set text [read $handle]
@@ -24,8 +25,8 @@ proc read_rc_rules { path } {
 
 # Without corners (a single-corner report) the slow rules apply
 if { [info exists ::env(CORNERS)] } {
-  foreach {corner rules} [list slow $::env(RC_RULES_SLOW) fast $::env(RC_RULES_FAST)] {
-    dict for {layer values} [read_rc_rules $rules] {
+  foreach corner $::env(CORNERS) {
+    dict for {layer values} [read_rc_rules $::env(RC_RULES_[string toupper $corner])] {
       lassign $values capacitance resistance
       set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
     }
