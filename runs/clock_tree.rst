@@ -401,3 +401,114 @@ overflow::
 That is 18 against the trial tree's 437, at under 20% usage on every layer, so
 the overflow is local. Where it lies was not read in this run; on the trial it
 sat just above the SRAM top edges. Detailed routing was not started.
+
+Fifth round: the 150 ps clock-pin slew bar
+------------------------------------------
+
+Sign-off on pass 3 read clock-pin slew at the typical corner up to 399 ps,
+with 543 of 4,480 pins over the 150 ps bar. The pins were read on the routed
+block with sign-off's typical SPEF and grouped by their driver::
+
+    520 pins  sky130_fd_sc_hd__sdlclkp_4 (gate copies with 16 to 18 registers, 50 to 69 fF)
+     63 pins  sky130_fd_sc_hd__clkbuf_16 (leaf buffers of branch sinks up to 628 x 476 um,
+              and two clk_fab leaves at 136 fF)
+    u_host.hand_seen[0]/CLK  0.399 ns  clkbuf_sink_465608 (16 sinks, 271 fF)
+
+The tree had been sized against the design's 1.5 ns transition. An sdlclkp_4
+reaches 150 ps at about 48 fF at typ, and a clkbuf_16 at about 130 fF. The
+placement estimate matched the extraction on average (ratio 1.01 over 4,729
+pins), but read 1.6 times too low on the long leaf nets.
+
+Every run here rebuilds only the tree on the pass-3 placement (``make -C flow
+do-4_1_cts``, 4 threads, about 5 minutes) and is judged by the clock report
+in func_a on placement parasitics, with the new typical-corner slew check at
+the end of the tree stage. Runs a to k have no port buffers, because those go
+in at the floorplan. Their effect was measured by inserting them into the
+run-k database in a scratch session (last rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+   * - pass 3
+     - tree of pass 3 on the same placement
+     - 3.51 / 0.56
+     - 2.93 / 0.60
+   * - a
+     - clusters of 12 in 40 um, gate groups of 12 in 70 um, branch sinks in
+       groups of 12 within 80 um, typ slew split at 125 ps
+     - 3.56 / 0.58
+     - 2.97 / 0.64
+   * - b
+     - a, twins for every clock buffer over 0.08 pF, three rounds
+     - 4.36 / 0.62
+     - 3.37 / 0.78
+   * - c
+     - b, buffers at the muxes left alone
+     - 3.52 / 0.60
+     - 2.93 / 0.61
+   * - d
+     - c, SRAM pin buffers halfway to the branch buffer
+     - stopped by the slew check, 260 ps at an SRAM pin
+     -
+   * - e
+     - c, SRAM pin buffers 70% of the way to the pin
+     - 3.50 / 0.54
+     - 3.29 / 0.80
+   * - f
+     - e, twins halfway toward their loads, one twin for buffers at a mux
+     - 3.39 / 0.54
+     - 3.20 / 0.87
+   * - g
+     - f, twins at a mux while the mux drives under 0.05 pF
+     - 3.39 / 0.54
+     - 3.29 / 0.82
+   * - h
+     - g, twins on levels 1 to 3 beside the buffer in both trees
+     - 3.50 / 0.57
+     - 2.98 / 0.68
+   * - j
+     - g for clk_core, h for clk_fab, early leaves on smaller buffers
+     - 3.39 / 0.54
+     - 2.98 / 0.66
+   * - k
+     - j, early leaves on clock delay buffers
+     - 3.39 / 0.54
+     - 2.98 / 0.55
+   * - k + port buffers
+     - clkbuf_8 at each clock port
+     - 3.57 / 0.54
+     - 3.19 / 0.55
+   * - k + port buffers, mux2_8
+     - scan muxes as mux2_8
+     - 3.42 / 0.54
+     - 3.03 / 0.55
+
+In run b every buffer at the core mux got twins of twins, and the mux drove 28
+loads, 0.23 pF, in 1.00 ns. Runs e to g show the cost of moving twins on the
+upper levels of clk_fab: a level-2 net grew from 0.06 to 0.24 pF and the
+u_rewrite list macro moved 0.3 ns later. The same moves on clk_core took
+0.11 ns off its latest sink, so the two trees are treated differently. Making
+an early leaf smaller added only 0.02 ns at 5 fF, and a clkdlybuf4s18_2 adds
+0.13 ns there. The clock port buffers cost 0.18 ns, and the mux2_8 gave back
+0.16 ns, so the RTL's mux2_4 cells are sized up by the flow. Sign-off's
+equivalence check passed on the pass-3 database with that change (56 s). A
+smaller gate and OR (sdlclkp_1, or2_1) would give 0.03 ns more but change the
+falling edge that the SRAM reads depend on, so they were left as they are.
+
+Run k's path to the latest core sink, at the slow corner::
+
+    u_clock_mux.u_scan_mux/X                0.036 pF  0.379   13.386 ^  (mux2_4 here)
+    clkbuf_1_1_0_clk_core_regs_t1/X         0.193 pF  0.506   14.010 ^
+    clkbuf_2_3_0_clk_core_regs_t1_t3/X      0.129 pF  0.439   14.449 ^
+    clkbuf_3_7_0_clk_core_regs_t2_t3/X      0.123 pF  0.391   14.841 ^
+    clkbuf_5_31_0_clk_core_regs_t2/X        0.029 pF  0.288   15.128 ^
+    clkbuf_leaf_269_clk_core_regs/X         0.034 pF  0.234   15.362 ^
+
+After the tree stage the worst clock-pin slew at typ is 130 ps (at
+u_map.u_bank3's clk1), with none over 150 ps, and setup after repair is
++0.73 ns. The tree now has 685 gate copies (329 before) and 226 twins. The
+routed figures of this tree are in the pass-4 record.
