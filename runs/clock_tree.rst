@@ -499,14 +499,15 @@ equivalence check passed on the pass-3 database with that change (56 s). A
 smaller gate and OR (sdlclkp_1, or2_1) would give 0.03 ns more but change the
 falling edge that the SRAM reads depend on, so they were left as they are.
 
-Run k's path to the latest core sink, at the slow corner::
+Run k's path to a late core register (u_map.u_bank1.dout1[11], 3.35 ns), at
+the slow corner, before the port buffers and mux2_8::
 
-    u_clock_mux.u_scan_mux/X                0.036 pF  0.379   13.386 ^  (mux2_4 here)
-    clkbuf_1_1_0_clk_core_regs_t1/X         0.193 pF  0.506   14.010 ^
-    clkbuf_2_3_0_clk_core_regs_t1_t3/X      0.129 pF  0.439   14.449 ^
-    clkbuf_3_7_0_clk_core_regs_t2_t3/X      0.123 pF  0.391   14.841 ^
-    clkbuf_5_31_0_clk_core_regs_t2/X        0.029 pF  0.288   15.128 ^
-    clkbuf_leaf_269_clk_core_regs/X         0.034 pF  0.234   15.362 ^
+    u_clock_mux.u_scan_mux/X                0.072 pF  0.492   13.503 ^
+    clkbuf_1_1_0_clk_core_regs_t1/X         0.193 pF  0.505   14.008 ^
+    clkbuf_2_3_0_clk_core_regs_t1_t3/X      0.129 pF  0.439   14.448 ^
+    clkbuf_3_7_0_clk_core_regs_t2_t3/X      0.123 pF  0.391   14.839 ^
+    clkbuf_5_31_0_clk_core_regs_t1/X        0.076 pF  0.339   15.178 ^
+    clkbuf_leaf_272_clk_core_regs/X         0.030 pF  0.257   15.435 ^
 
 After the tree stage the worst clock-pin slew at typ is 130 ps (at
 u_map.u_bank3's clk1), with none over 150 ps, and setup after repair is
