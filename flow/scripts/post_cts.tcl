@@ -421,15 +421,17 @@ utl::info FLW 992 "$split_drivers leaf drivers split for clock-pin slew at the t
 
 # Trunk on met3 and met4 at double width and spacing
 #
-# The rule goes on the root nets and the first three branch levels, which
-# carry the long wires. Deeper branch and leaf nets keep the default rule,
-# since they are short and many, and with the rule on every branch level the
-# global router stopped with GRT-0183 (heap underflow) on a level-4 net.
+# The rule goes on the root nets and the first two branch levels, which carry
+# the longest wires. Deeper branch and leaf nets keep the default rule, since
+# they are short and many. With the rule on every branch level the global
+# router stopped with GRT-0183 (heap underflow) on a level-4 net, and with it
+# on the third level and its twins (pass 4) it dropped the rule from four
+# level-3 nets for congestion and then stopped the same way on a fifth.
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
 set trunks 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [regexp {^(clk_(core|fab)_.*_root|clkbuf_[1-3]_)} $name] } {
+  if { [regexp {^(clk_(core|fab)_.*_root|clkbuf_[1-2]_)} $name] } {
     assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
     incr trunks
   }
