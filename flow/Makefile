@@ -27,7 +27,8 @@ SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 OPENROAD ?= openroad
 PYTHON   ?= python3
 
-.PHONY: all synth floorplan place global_place cts route finish clock_report clock_report_bad \
+.PHONY: all synth floorplan place global_place cts route eco finish clock_report clock_report_bad \
+	clock_mux_proof clock_mux_proof_bad \
 	check_floorplan check_floorplan_bad sram_views input_dates views clean
 
 all: place
@@ -85,9 +86,56 @@ cts: sram_views input_dates
 route: sram_views input_dates
 	$(ORFS) route
 
-# Fill, final report, netlist and GDS; the manifest is written only here,
-# after a complete build
-finish: sram_views input_dates
+# ECO on the routed database
+#
+# ORFS keeps the routed database as 5_3_fillcell.odb and copies it to
+# 5_route.odb, which metal fill reads next. The ECO starts from
+# 5_3_fillcell.odb, so that stays the database before the ECO, and its result
+# replaces 5_route.odb, so fill, the final report and the GDS run on it.
+# Every mode is repaired in an OpenROAD session of its own, one after the
+# other on fresh extraction, then the changed nets are routed and the result
+# is timed again in every mode.
+ECO_MODES   = func_a func_b shift
+ECO_SDC_DIR = $(REPO_DIR)/constraints
+ECO_DIR     = $(OBJECTS)/eco
+ECO_RESULT  = $(RESULTS)/5_4_eco.odb
+ECO_SCRIPTS = $(wildcard $(FLOW_DIR)/scripts/eco*.tcl)
+ECO_ENV     = ECO_WORK_DIR=$(ECO_DIR) ECO_SDC_DIR=$(ECO_SDC_DIR)
+
+# $(call eco_step,LOG,SCRIPT,SETTINGS)
+eco_step = time $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(1) $(ECO_ENV) $(3)
+
+eco: sram_views input_dates
+	$(ORFS) route
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile $(ECO_RESULT)
+
+$(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk \
+		$(foreach m,$(ECO_MODES),$(ECO_SDC_DIR)/$(m).sdc)
+	rm -f $@ $(LOGS)/5_4_eco_route_*.log
+	mkdir -p $(ECO_DIR)
+	odb=$<; for mode in $(ECO_MODES); do \
+		$(call eco_step,5_4_eco_extract_$$mode,eco_extract.tcl,ECO_ODB=$$odb ECO_SPEF_DIR=$(ECO_DIR)/$$mode) \
+		&& $(call eco_step,5_4_eco_$$mode,eco.tcl,ECO_MODE=$$mode ECO_ODB=$$odb \
+			ECO_SPEF_DIR=$(ECO_DIR)/$$mode ECO_OUT=$(ECO_DIR)/$$mode.odb) || exit 1; \
+		odb=$(ECO_DIR)/$$mode.odb; \
+	done
+	for attempt in 1 2 3; do \
+		$(call eco_step,5_4_eco_route,eco_route.tcl,ECO_ODB=$(ECO_DIR)/$(lastword $(ECO_MODES)).odb \
+			ECO_OUT=$(ECO_DIR)/routed.odb) && break; \
+		grep -q DRT-1231 $(LOGS)/5_4_eco_route.log && [ $$attempt -lt 3 ] || exit 1; \
+		mv $(LOGS)/5_4_eco_route.log $(LOGS)/5_4_eco_route_$$attempt.log; \
+	done
+	$(call eco_step,5_4_eco_extract,eco_extract.tcl,ECO_ODB=$(ECO_DIR)/routed.odb ECO_SPEF_DIR=$(ECO_DIR)/routed)
+	for mode in $(ECO_MODES); do \
+		$(call eco_step,5_4_eco_report_$$mode,eco_report.tcl,ECO_MODE=$$mode ECO_ODB=$(ECO_DIR)/routed.odb \
+			ECO_SPEF_DIR=$(ECO_DIR)/routed) || exit 1; \
+	done
+	cp $(ECO_DIR)/routed.odb $@
+	cp $@ $(RESULTS)/5_route.odb
+
+# Fill, final report, netlist and GDS on the ECO result; the manifest is
+# written only here, after a complete build
+finish: eco
 	$(ORFS) finish
 	cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/input_dates.py record $(MANIFEST)
 
@@ -95,8 +143,10 @@ finish: sram_views input_dates
 do-%: sram_views
 	$(ORFS) do-$*
 
-# Insertion delay and skew from the clock ports, every mode, slow corner
+# Insertion delay and skew from the clock ports, every mode, slow corner, on
+# placement parasitics unless CLOCK_SPEF names the slow corner's extraction
 CLOCK_ODB  ?= $(RESULTS)/4_1_cts.odb
+CLOCK_SPEF ?=
 MODES      ?= func_a func_b shift
 MODE_SDC_DIR ?= $(REPO_DIR)/constraints
 SLOW_LIBS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -107,7 +157,7 @@ SKEW_LIMIT      = 0.6
 
 clock_report: sram_views
 	@mkdir -p $(REPORTS); failed=0; for mode in $(MODES); do \
-		env ODB=$(CLOCK_ODB) SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode SLOW_LIBS="$(SLOW_LIBS)" \
+		env ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode SLOW_LIBS="$(SLOW_LIBS)" \
 			RC_RULES_SLOW=$(RC_RULES).max.calibre RC_RULES_FAST=$(RC_RULES).min.calibre \
 			INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 			$(OPENROAD) -no_init -exit $(FLOW_DIR)/scripts/clock_report.tcl > $(REPORTS)/clock_$$mode.log 2>&1 \
@@ -120,56 +170,121 @@ clock_report_bad:
 	@! $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile clock_report CLOCK_ODB=$(RESULTS)/3_place.odb \
 		MODES=func_a WORK_HOME=$(WORK_HOME)
 
+# Clock-mux checks on the routed block with the views' SPEF: enable setup and
+# hold at both clock gates, and pulse width on the core clock, in func_a and
+# func_b at every corner. The spoiled run asks for a pulse width longer than
+# half the period and must fail.
+PROOF_ODB ?= $(RESULTS)/6_final.odb
+proof_run = env ODB=$(PROOF_ODB) LIBS="$(VIEW_LIBS_$(2))" SPEF=$(VIEWS)/porrima_svs_$(2).spef \
+	SDC=$(MODE_SDC_DIR)/$(1).sdc MODE=$(1) CORNER=$(2) SPOIL=$(3) \
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/scripts/clock_mux_proof.tcl > $(REPORTS)/clock_mux_$(1)_$(2)$(3).log 2>&1
+
+clock_mux_proof:
+	@mkdir -p $(REPORTS); failed=0; \
+	$(foreach m,func_a func_b,$(foreach c,slow typ fast,$(call proof_run,$(m),$(c),) || failed=1; \
+		grep -E "^(pass|FAIL)|ERROR" $(REPORTS)/clock_mux_$(m)_$(c).log; )) \
+	exit $$failed
+
+clock_mux_proof_bad:
+	@mkdir -p $(REPORTS); if $(call proof_run,func_a,slow,spoiled); then \
+		echo "clock_mux_proof passed a spoiled pulse width"; exit 1; fi; \
+	grep -q "^FAIL func_a slow  pulse width" $(REPORTS)/clock_mux_func_a_slowspoiled.log && \
+		echo "spoiled pulse width failed as it should"
+
 # Hand-off views from the routed block, one OpenROAD session a view
 #
 # A Liberty model loads only its own corner's libraries and SPEF, because with
 # both corners in one session the fast model takes the slow delays.
-VIEWS        = $(WORK_HOME)/views
-VIEW_ODB    ?= $(RESULTS)/6_final.odb
+#
+# The libraries and LEFs are no prerequisites. The views must use the SRAM
+# views that the database was built with, and a newer sram_views.py would
+# otherwise rewrite them in WORK_HOME, which may be a kept build. A missing
+# file stops the session that reads it.
+VIEWS        ?= $(WORK_HOME)/views
+VIEW_ODB     ?= $(RESULTS)/6_final.odb
+VIEW_GDS     ?= $(patsubst %.odb,%.gds,$(VIEW_ODB))
 VIEW_SCRIPT  = $(FLOW_DIR)/scripts/views.tcl
+LEF_SCRIPT   = $(FLOW_DIR)/scripts/lef_pins.tcl
+SOC_SDC_SCRIPT = $(FLOW_DIR)/scripts/soc_sdc.tcl
+SOC_SDC_CHECK  = $(FLOW_DIR)/scripts/soc_sdc_check.tcl
+STA          ?= sta
 VIEW_MODES   = func_a func_b shift
-VIEW_CORNERS = slow fast
+VIEW_CORNERS = slow typ fast
+CELL_LEFS    = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m).lef)
+
+# Libraries and extraction rules by corner
+TYP_LIBS     = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	$(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
 FAST_LIBS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib)
+VIEW_LIBS_slow  = $(SLOW_LIBS)
+VIEW_LIBS_typ   = $(TYP_LIBS)
+VIEW_LIBS_fast  = $(FAST_LIBS)
+VIEW_RULES_slow = $(RC_RULES).max.calibre
+VIEW_RULES_typ  = $(RC_RULES).nom.calibre
+VIEW_RULES_fast = $(RC_RULES).min.calibre
+
+# The SoC SDCs write each reference arrival to the picosecond, so their port
+# slacks may differ from the closure SDC's by that rounding.
+SOC_SDC_TOLERANCE = 0.001
+
 VIEW_FILES   = $(VIEWS)/porrima_svs.gds $(VIEWS)/porrima_svs.lef $(VIEWS)/porrima_svs.v \
 	$(foreach c,$(VIEW_CORNERS),$(VIEWS)/porrima_svs_$(c).spef) \
 	$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS)/porrima_svs_$(m)_$(c).lib)) \
-	$(foreach m,$(VIEW_MODES),$(VIEWS)/porrima_svs_$(m).sdc)
+	$(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS)/porrima_svs_$(m)_$(c)_soc.sdc)) \
+	$(foreach m,$(VIEW_MODES),$(VIEWS)/porrima_svs_$(m)_closure.sdc)
+VIEW_CHECKS  = $(foreach m,$(VIEW_MODES),$(foreach c,$(VIEW_CORNERS),$(VIEWS)/logs/soc_sdc_check_$(m)_$(c).pass))
 
 # $(call run_view,LOG,SETTINGS)
 run_view = mkdir -p $(VIEWS)/logs && env ODB=$(VIEW_ODB) VIEW_DIR=$(VIEWS) NUM_CORES=$(NUM_CORES) $(2) \
 	$(OPENROAD) -no_init -exit $(VIEW_SCRIPT) > $(VIEWS)/logs/$(1).log 2>&1 \
 	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(VIEW_CHECKS)
 
-$(VIEWS)/porrima_svs.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/porrima_svs.gds: $(VIEW_GDS)
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/porrima_svs_%.sdc: $(MODE_SDC_DIR)/%.sdc
+$(VIEWS)/porrima_svs_%_closure.sdc: $(MODE_SDC_DIR)/%.sdc
 	mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/porrima_svs.lef: $(VIEW_ODB) $(VIEW_SCRIPT)
-	$(call run_view,lef,VIEW=lef)
+$(VIEWS)/porrima_svs.lef: $(VIEW_ODB) $(VIEW_SCRIPT) $(LEF_SCRIPT)
+	$(call run_view,lef,VIEW=lef CELL_LEFS="$(CELL_LEFS)")
 
 $(VIEWS)/porrima_svs.v: $(VIEW_ODB) $(VIEW_SCRIPT)
 	$(call run_view,verilog,VIEW=verilog)
 
-$(VIEWS)/porrima_svs_slow.spef: $(VIEW_ODB) $(VIEW_SCRIPT)
-	$(call run_view,spef_slow,VIEW=spef CORNER=slow RC_RULES=$(RC_RULES).max.calibre)
+$(VIEWS)/porrima_svs_%.spef: $(VIEW_ODB) $(VIEW_SCRIPT)
+	$(call run_view,spef_$*,VIEW=spef CORNER=$* RC_RULES=$(VIEW_RULES_$*))
 
-$(VIEWS)/porrima_svs_fast.spef: $(VIEW_ODB) $(VIEW_SCRIPT)
-	$(call run_view,spef_fast,VIEW=spef CORNER=fast RC_RULES=$(RC_RULES).min.calibre)
+# Liberty model, SoC SDC and its check in a plain sta session, by corner
+define corner_views
+$(VIEWS)/porrima_svs_%_$(1).lib: $(VIEWS)/porrima_svs_$(1).spef $(MODE_SDC_DIR)/%.sdc $(VIEW_SCRIPT)
+	$$(call run_view,lib_$$*_$(1),VIEW=lib MODE=$$* CORNER=$(1) SDC=$(MODE_SDC_DIR)/$$*.sdc \
+		LIBS="$(VIEW_LIBS_$(1))" PARASITICS=$$<)
 
-$(VIEWS)/porrima_svs_%_slow.lib: $(VIEWS)/porrima_svs_slow.spef $(MODE_SDC_DIR)/%.sdc $(SLOW_LIBS) $(VIEW_SCRIPT)
-	$(call run_view,lib_$*_slow,VIEW=lib MODE=$* CORNER=slow SDC=$(MODE_SDC_DIR)/$*.sdc \
-		LIBS="$(SLOW_LIBS)" PARASITICS=$<)
+$(VIEWS)/porrima_svs_%_$(1)_soc.sdc: $(VIEWS)/porrima_svs_$(1).spef $(MODE_SDC_DIR)/%.sdc $(SOC_SDC_SCRIPT)
+	mkdir -p $(VIEWS)/logs
+	env ODB=$(VIEW_ODB) MODE=$$* CORNER=$(1) SDC=$(MODE_SDC_DIR)/$$*.sdc LIBS="$(VIEW_LIBS_$(1))" \
+		PARASITICS=$$< SOC_SDC=$$@ SLACKS=$(VIEWS)/logs/closure_slacks_$$*_$(1).txt NUM_CORES=$(NUM_CORES) \
+		$(OPENROAD) -no_init -exit $(SOC_SDC_SCRIPT) > $(VIEWS)/logs/soc_sdc_$$*_$(1).log 2>&1 \
+		|| { tail -5 $(VIEWS)/logs/soc_sdc_$$*_$(1).log; exit 1; }
 
-$(VIEWS)/porrima_svs_%_fast.lib: $(VIEWS)/porrima_svs_fast.spef $(MODE_SDC_DIR)/%.sdc $(FAST_LIBS) $(VIEW_SCRIPT)
-	$(call run_view,lib_$*_fast,VIEW=lib MODE=$* CORNER=fast SDC=$(MODE_SDC_DIR)/$*.sdc \
-		LIBS="$(FAST_LIBS)" PARASITICS=$<)
+$(VIEWS)/logs/soc_sdc_check_%_$(1).pass: $(VIEWS)/porrima_svs_%_$(1)_soc.sdc $(VIEWS)/porrima_svs.v \
+		$(VIEWS)/porrima_svs_$(1).spef $(SOC_SDC_CHECK)
+	env LIBS="$(VIEW_LIBS_$(1))" NETLIST=$(VIEWS)/porrima_svs.v PARASITICS=$(VIEWS)/porrima_svs_$(1).spef \
+		SOC_SDC=$$< SLACKS=$(VIEWS)/logs/closure_slacks_$$*_$(1).txt TOLERANCE=$(SOC_SDC_TOLERANCE) \
+		$(STA) -no_init -threads $(NUM_CORES) -exit $(SOC_SDC_CHECK) > $(VIEWS)/logs/soc_sdc_check_$$*_$(1).log 2>&1 \
+		|| { grep -E '^(FAIL|MISS)' $(VIEWS)/logs/soc_sdc_check_$$*_$(1).log || tail -5 $(VIEWS)/logs/soc_sdc_check_$$*_$(1).log; exit 1; }
+	@if grep -E '^Warning' $(VIEWS)/logs/soc_sdc_check_$$*_$(1).log; then \
+		echo "FAIL $$(notdir $$<) gives warnings in sta"; exit 1; fi
+	grep '^PASS' $(VIEWS)/logs/soc_sdc_check_$$*_$(1).log
+	touch $$@
+endef
+$(foreach c,$(VIEW_CORNERS),$(eval $(call corner_views,$(c))))
 
 # Placed design against the floorplan and scan targets
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -191,6 +306,134 @@ check_floorplan_bad:
 			echo "$$name: failed, but not on $$expect"; tail -20 $$log; exit 1; fi; \
 		echo "$$name: $$expect failed as it should"; \
 	done
+
+# Receipt checks of the hand-off views in VIEWS
+#
+# The LEF is compared with the routed database VIEW_ODB, pin shapes to the
+# database unit, and with the port edges of the floorplan. Each Liberty model is
+# compared with a flat sta run of the netlist and SPEF in the same folder, with
+# the mode's SDC but zero port delays, no clock uncertainty and no derates,
+# because the models carry neither and the SoC adds its own. The typical
+# corner is checked where its model exists.
+RECEIPT_DIR     ?= $(WORK_HOME)/receipt
+RECEIPT_SRAMS   ?= $(SRAM_VIEWS)
+RECEIPT_STA     ?= sta
+RECEIPT_JOBS    ?= 2
+RECEIPT_OUTLINE  = 2744.12 1836.96
+RECEIPT_MODES    = func_a func_b shift
+RECEIPT_CELLS    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+RECEIPT_MACROS   = $(foreach m,$(SRAM_MASTERS),$(RECEIPT_SRAMS)/$(m)_TT_1p8V_25C.lib)
+RECEIPT_LIBS_slow = $(RECEIPT_CELLS)ss_100C_1v60.lib $(RECEIPT_MACROS)
+RECEIPT_LIBS_typ  = $(RECEIPT_CELLS)tt_025C_1v80.lib $(RECEIPT_MACROS)
+RECEIPT_LIBS_fast = $(RECEIPT_CELLS)ff_n40C_1v95.lib $(RECEIPT_MACROS)
+
+# The models hold setup, hold and clock latency at one input edge per corner,
+# and the flat run takes the same edge. Outputs are compared at the SDC's load.
+RECEIPT_EDGE_slow = 0.10
+RECEIPT_EDGE_typ  = 0.06
+RECEIPT_EDGE_fast = 0.04
+RECEIPT_LOAD      = 0.020
+
+# Tolerances
+#
+# A model and the flat run take the same delay calculator, netlist and SPEF,
+# so a correct setup or hold value differs only by its rounding to 0.01 ps,
+# and we allow 2 ps. A clock-to-output table is the driver's delay into the
+# output net taken as one lumped capacitance. It misses the wire resistance in
+# front of the outside load, at most their product, which the comparison adds
+# per port from the SPEF (51 ps on scan_out[7] of pass 1). Pass-1 models
+# written without the SDC's output load stay within 0.7 of that product, and
+# within 1 ps on short nets, so we allow 5 ps on top for the interpolation.
+RECEIPT_CHECK_TOLERANCE = 0.002
+RECEIPT_DELAY_TOLERANCE = 0.005
+
+RECEIPT_RUNS = $(foreach m,$(RECEIPT_MODES),$(m)_slow $(m)_fast \
+	$(if $(wildcard $(VIEWS)/porrima_svs_$(m)_typ.lib),$(m)_typ))
+RECEIPT_SPOIL = $(PYTHON) $(FLOW_DIR)/scripts/receipt_spoil.py
+
+.PHONY: receipt receipt_bad receipt_lef receipt_lib receipt_typ
+
+receipt:
+	@failed=0; $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile receipt_lef || failed=1; \
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile -k -j$(RECEIPT_JOBS) receipt_lib || failed=1; \
+	exit $$failed
+
+# $(call receipt_lef_run,LEF,LOG)
+receipt_lef_run = mkdir -p $(RECEIPT_DIR) && $(OPENROAD) -python -no_splash -exit \
+	$(FLOW_DIR)/scripts/receipt_lef.py $(1) $(VIEW_ODB) --outline $(RECEIPT_OUTLINE) > $(2) 2>&1
+
+receipt_lef:
+	@$(call receipt_lef_run,$(VIEWS)/porrima_svs.lef,$(RECEIPT_DIR)/lef.log); status=$$?; \
+	grep -E '^FAIL' $(RECEIPT_DIR)/lef.log | head -20; grep -E ': (pass|FAIL)|pins compared' $(RECEIPT_DIR)/lef.log; \
+	exit $$status
+
+receipt_lib: receipt_typ $(addprefix receipt_lib_,$(RECEIPT_RUNS))
+
+receipt_typ:
+	@for mode in $(RECEIPT_MODES); do \
+		[ -f $(VIEWS)/porrima_svs_$${mode}_typ.lib ] || echo "porrima_svs_$${mode}_typ.lib: no typical model in $(VIEWS)"; \
+	done
+
+# Mode and corner of a run such as func_a_slow
+receipt_corner = $(lastword $(subst _, ,$(1)))
+receipt_mode = $(patsubst %_$(call receipt_corner,$(1)),%,$(1))
+
+# Flat run of one mode and corner, with the corner's hand-off SDC where it
+# exists, else the mode's closure SDC
+# $(call receipt_reference,MODE_CORNER)
+receipt_reference = mkdir -p $(RECEIPT_DIR) && sdc=; \
+	for file in $(VIEWS)/porrima_svs_$(1)_soc.sdc $(VIEWS)/porrima_svs_$(call receipt_mode,$(1))_closure.sdc \
+		$(VIEWS)/porrima_svs_$(call receipt_mode,$(1)).sdc; do \
+		if [ -f $$file ]; then sdc=$$file; break; fi; done; \
+	if [ -z "$$sdc" ]; then echo "FAIL $(1): no SDC for $(call receipt_mode,$(1)) in $(VIEWS)"; exit 1; fi; \
+	env NETLIST=$(VIEWS)/porrima_svs.v SPEF=$(VIEWS)/porrima_svs_$(call receipt_corner,$(1)).spef \
+		LIBS="$(RECEIPT_LIBS_$(call receipt_corner,$(1)))" SDC=$$sdc \
+		TRANSITION=$(RECEIPT_EDGE_$(call receipt_corner,$(1))) LOAD=$(RECEIPT_LOAD) DERATES=none \
+		OUT=$(RECEIPT_DIR)/$(1).ref \
+		$(RECEIPT_STA) -threads 1 -no_init -no_splash -exit $(FLOW_DIR)/scripts/receipt_lib_reference.tcl \
+		> $(RECEIPT_DIR)/$(1)_sta.log 2>&1 \
+		|| { echo "FAIL $(1): the flat run stopped, see $(RECEIPT_DIR)/$(1)_sta.log"; tail -3 $(RECEIPT_DIR)/$(1)_sta.log; exit 1; }; \
+	if grep -E '^Warning' $(RECEIPT_DIR)/$(1)_sta.log; then echo "FAIL $(1): the flat run gives warnings"; exit 1; fi
+
+# $(call receipt_compare,LIB,MODE_CORNER,LOG)
+receipt_compare = $(PYTHON) $(FLOW_DIR)/scripts/receipt_lib.py $(1) $(RECEIPT_DIR)/$(2).ref \
+	--spef $(VIEWS)/porrima_svs_$(call receipt_corner,$(2)).spef \
+	--check-tolerance $(RECEIPT_CHECK_TOLERANCE) --delay-tolerance $(RECEIPT_DELAY_TOLERANCE) > $(3) 2>&1
+
+receipt_lib_%:
+	@$(call receipt_reference,$*)
+	@$(call receipt_compare,$(VIEWS)/porrima_svs_$*.lib,$*,$(RECEIPT_DIR)/$*.log); status=$$?; \
+	grep -E '^FAIL' $(RECEIPT_DIR)/$*.log | head -10; grep -v '^FAIL' $(RECEIPT_DIR)/$*.log; exit $$status
+
+# Each spoiled copy must fail on its own fault, which the good view must not show
+# $(call receipt_expect,NAME,GOOD_LOG,BAD_LOG,STATUS,PATTERN)
+receipt_expect = if [ $(4) -eq 0 ]; then echo "$(1): passed, but should have failed"; exit 1; fi; \
+	if grep -qF -- "$(5)" $(2); then echo "$(1): the good view already fails on \"$(5)\""; exit 1; fi; \
+	if ! grep -qF -- "$(5)" $(3); then echo "$(1): failed, but not on \"$(5)\""; grep '^FAIL' $(3) | head -5; exit 1; fi; \
+	echo "$(1): \"$(5)\" failed as it should"
+
+RECEIPT_BAD = $(RECEIPT_DIR)/bad
+
+receipt_bad:
+	@mkdir -p $(RECEIPT_BAD)
+	@$(call receipt_lef_run,$(VIEWS)/porrima_svs.lef,$(RECEIPT_BAD)/lef_good.log); true
+	@$(RECEIPT_SPOIL) lef-edge $(VIEWS)/porrima_svs.lef $(RECEIPT_BAD)/pin_on_north.lef 'smp_data[0]' north
+	@$(call receipt_lef_run,$(RECEIPT_BAD)/pin_on_north.lef,$(RECEIPT_BAD)/pin_on_north.log); status=$$?; \
+	$(call receipt_expect,pin_on_north,$(RECEIPT_BAD)/lef_good.log,$(RECEIPT_BAD)/pin_on_north.log,$$status,FAIL smp_data[0] lies on the north edge)
+	@$(RECEIPT_SPOIL) lef-drop $(VIEWS)/porrima_svs.lef $(RECEIPT_BAD)/no_antenna.lef s_axis_tvalid ANTENNAGATEAREA
+	@$(call receipt_lef_run,$(RECEIPT_BAD)/no_antenna.lef,$(RECEIPT_BAD)/no_antenna.log); status=$$?; \
+	$(call receipt_expect,no_antenna,$(RECEIPT_BAD)/lef_good.log,$(RECEIPT_BAD)/no_antenna.log,$$status,FAIL s_axis_tvalid is an input without ANTENNAGATEAREA)
+	@$(RECEIPT_SPOIL) lef-size $(VIEWS)/porrima_svs.lef $(RECEIPT_BAD)/wide.lef 0.46
+	@$(call receipt_lef_run,$(RECEIPT_BAD)/wide.lef,$(RECEIPT_BAD)/wide.log); status=$$?; \
+	$(call receipt_expect,wide,$(RECEIPT_BAD)/lef_good.log,$(RECEIPT_BAD)/wide.log,$$status,FAIL SIZE 2744.58 x 1836.96 um differs from the die)
+	@$(call receipt_reference,func_a_slow)
+	@$(call receipt_compare,$(VIEWS)/porrima_svs_func_a_slow.lib,func_a_slow,$(RECEIPT_BAD)/lib_good.log); true
+	@$(RECEIPT_SPOIL) lib-shift $(VIEWS)/porrima_svs_func_a_slow.lib $(RECEIPT_BAD)/setup.lib smp_valid setup_rising rise_constraint -1.0
+	@$(call receipt_compare,$(RECEIPT_BAD)/setup.lib,func_a_slow,$(RECEIPT_BAD)/setup.log); status=$$?; \
+	$(call receipt_expect,setup,$(RECEIPT_BAD)/lib_good.log,$(RECEIPT_BAD)/setup.log,$$status,FAIL smp_valid setup_rising rise against clk_a)
+	@$(RECEIPT_SPOIL) lib-shift $(VIEWS)/porrima_svs_func_a_slow.lib $(RECEIPT_BAD)/output.lib wr_inhibit rising_edge cell_rise 0.1
+	@$(call receipt_compare,$(RECEIPT_BAD)/output.lib,func_a_slow,$(RECEIPT_BAD)/output.log); status=$$?; \
+	$(call receipt_expect,output,$(RECEIPT_BAD)/lib_good.log,$(RECEIPT_BAD)/output.log,$$status,FAIL wr_inhibit rising_edge rise from clk_a)
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -120,3 +120,15 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_drt.tcl
 export USE_FILL              = 1
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl
+
+# ECO on the routed database (flow/Makefile, target eco)
+export ECO_CORNERS          = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+export ECO_RC_RULES         = $(RC_RULES_SLOW) $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre $(RC_RULES_FAST)
+export ECO_CELL_LIB_DIR     = $(CELL_LIB_DIR)
+export ECO_SLEW_MARGIN      = 10
+export ECO_CAP_MARGIN       = 10
+export ECO_MACRO_BUFFER     = sky130_fd_sc_hd__buf_4
+export ECO_HOLD_BUFFER      = sky130_fd_sc_hd__dlygate4sd3_1
+export ECO_HOLD_ROUNDS      = 4
+export ECO_HOLD_SETUP_GUARD = 1.5
+export ECO_ANTENNA_ROUNDS   = 3

@@ -76,12 +76,26 @@ if { $view == "lef" } {
     utl::error FLW 1205 "$misplaced pin shapes are off their layers (signals met1 to met4, supplies met5)."
   }
 
+  # Obstructions as drawn, so that the pins at the edges stay reachable
+  need CELL_LEFS
+  need_files $::env(CELL_LEFS)
   set path $view_dir/$design.lef
-  write_abstract_lef -bloat_occupied_layers $path.partial
+  write_abstract_lef $path.partial
+  set lef_path $path.partial
+  source $script_dir/lef_pins.tcl
+
   set pins [count_lines $path.partial {^ *PIN }]
   if { $pins != [llength [$block getBTerms]] } {
     utl::error FLW 1206 "The LEF has $pins pins, the database [llength [$block getBTerms]]."
   }
+  set signals [expr { $pins - [llength [dict keys $supply_ports]] }]
+  set gates [count_lines $path.partial {^ *ANTENNAGATEAREA }]
+  set diffusions [count_lines $path.partial {^ *ANTENNADIFFAREA }]
+  set supply_shapes [count_lines $path.partial {^ *LAYER met5 ;}]
+  if { $gates + $diffusions < $signals || $supply_shapes <= 1 } {
+    utl::error FLW 1213 "The LEF has $gates gate and $diffusions diffusion areas for $signals signal pins, and $supply_shapes met5 sections."
+  }
+  utl::info FLW 1214 "LEF: $signals signal pins, $gates gate and $diffusions diffusion areas, [expr { $supply_shapes - 1 }] supply ports, [llength $obstructions] met5 obstructions."
   publish $path.partial $path
 }
 
@@ -152,8 +166,8 @@ if { $view == "spef" } {
 if { $view == "lib" } {
   set mode $::env(MODE)
   set corner $::env(CORNER)
-  if { $corner ni {slow fast} } {
-    utl::error FLW 1210 "CORNER must be slow or fast, not $corner."
+  if { $corner ni {slow typ fast} } {
+    utl::error FLW 1210 "CORNER must be slow, typ or fast, not $corner."
   }
 
   # PARASITICS is the corner's SPEF, or "placement" for early views from a
@@ -164,24 +178,31 @@ if { $view == "lib" } {
     read_spef $::env(PARASITICS)
   }
 
-  # Mode constraints without the driving cell
+  # Mode constraints without the driving cell and the output load
   #
   # write_timing_model would add the SDC's buf_4 on every input to each arc,
   # and the SoC puts its own driver in front. set_input_transition does not
   # replace a driving cell in OpenSTA, so the command is skipped while the SDC
-  # is read.
+  # is read. The SDC's 0.020 pF on the outputs is skipped too, because the
+  # output tables would otherwise count it under the SoC's own load (0.21 ns
+  # too slow at the slow corner). Both must be left out before the SDC's
+  # at_mean_arrival times the design.
   source $script_dir/strict_sdc.tcl
-  rename ::set_driving_cell ::set_driving_cell_kept
-  proc ::set_driving_cell { args } {}
+  foreach command {set_driving_cell set_load} {
+    rename ::$command ::${command}_kept
+    proc ::$command { args } {}
+  }
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
-  rename ::set_driving_cell {}
-  rename ::set_driving_cell_kept ::set_driving_cell
+  foreach command {set_driving_cell set_load} {
+    rename ::$command {}
+    rename ::${command}_kept ::$command
+  }
 
-  # Inputs get about the edge that buf_4 gave them at closure (0.04 to 0.23 ns
-  # slow, 0.02 to 0.08 ns fast). The model's setup, hold and latency are scalars
-  # taken at this edge.
-  set_input_transition [dict get {slow 0.10 fast 0.04} $corner] [all_inputs]
+  # Inputs get about the edge that buf_4 gave them at closure (0.04 to 0.30 ns
+  # slow, 0.02 to 0.16 ns typical, 0.02 to 0.11 ns fast). The model's setup,
+  # hold and latency are scalars taken at this edge.
+  set_input_transition [dict get {slow 0.10 typ 0.06 fast 0.04} $corner] [all_inputs]
   set_propagated_clock [all_clocks]
 
   if { $estimate } {

@@ -1,0 +1,177 @@
+# ECO repair of one mode on the routed database: electrical limits, setup and
+# hold at the sign-off corners, then legalization and global routes for the
+# nets that changed
+
+source $::env(PLATFORM_TCL)
+read_db $::env(ECO_ODB)
+source $::env(FLOW_DIR)/scripts/eco_scenes.tcl
+source $::env(FLOW_DIR)/scripts/pre_grt.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+
+# Each signal net as its pins with the master and place of their cells
+proc connections { block } {
+  set found {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set pins [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+foreach {scene setup hold} [join [eco_worst_slacks]] {
+  utl::info FLW 1130 "Before the $mode repair at $scene: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns."
+}
+
+remove_fillers
+set before [connections $block]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# SRAM outputs over their load limit
+#
+# The read registers sit at the macro pins, yet a few dout nets carry more
+# wire than the 27.6 fF that the macro model allows. A buffer just outside
+# the macro edge, beside the pin, takes the wire off the macro.
+set macro_pins {}
+foreach scene [get_scenes] {
+  foreach pin [eco_violators max_capacitance $scene] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if { [[$iterm getInst] isBlock] && $iterm ni $macro_pins } {
+      lappend macro_pins $iterm
+    }
+  }
+}
+set count 0
+foreach iterm $macro_pins {
+  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set offset [expr { 2 * $dbu }]
+  set distances [list [expr { $x - [$box xMin] }] [expr { [$box xMax] - $x }] \
+    [expr { $y - [$box yMin] }] [expr { [$box yMax] - $y }]]
+  switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+    0 { set x [expr { [$box xMin] - $offset }] }
+    1 { set x [expr { [$box xMax] + $offset }] }
+    2 { set y [expr { [$box yMin] - $offset }] }
+    3 { set y [expr { [$box yMax] + $offset }] }
+  }
+  insert_buffer -buffer_cell $::env(ECO_MACRO_BUFFER) -net [[$iterm getNet] getName] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name eco_macro_$count -net_name eco_macro_net_$count
+  incr count
+}
+utl::info FLW 1131 "$count SRAM outputs buffered at the pin."
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
+
+# Worst setup slack through a pin over all scenes
+proc setup_slack_at { pin } {
+  set worst 1e30
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay max -to $pin -scenes $scene] {
+      set worst [expr { min($worst, [get_property $path slack]) }]
+    }
+  }
+  return $worst
+}
+
+# Hold endpoints that repair_timing leaves (RSZ-0064)
+#
+# Each gets a delay cell in front of its pin, a round at a time, until every
+# scene holds the margin or the rounds run out. A pin with less setup slack
+# than ECO_HOLD_SETUP_GUARD is left alone, since a delay cell takes up to
+# about 1 ns at the slow corner.
+set count 0
+set skipped {}
+for { set round 0 } { $round < $::env(ECO_HOLD_ROUNDS) } { incr round } {
+  set pins {}
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr { $hold_margin - 1e-4 }] \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if { [$pin is_top_level_port] || $pin in $pins || [get_full_name $pin] in $skipped } {
+        continue
+      }
+      if { [setup_slack_at $pin] < $::env(ECO_HOLD_SETUP_GUARD) } {
+        lappend skipped [get_full_name $pin]
+        continue
+      }
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] == 0 } {
+    break
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -net [[$iterm getNet] getName] -load_pins $pin \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    incr count
+  }
+}
+utl::info FLW 1132 "$count delay cells inserted at hold endpoints in $round rounds."
+foreach name $skipped {
+  utl::warn FLW 1136 "Hold endpoint $name keeps its miss: too little setup slack for a delay cell."
+}
+
+# Legalization of new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if { $violations != 0 && $violations != "" } {
+  utl::error FLW 1133 "Placement after the $mode repair has $violations violations."
+}
+
+# Old wires off every net whose pins changed, then global routes for them
+set after [connections $block]
+set changed {}
+dict for {name pins} $after {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $pins } {
+    lappend changed $name
+    set wire [[$block findNet $name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+set added [expr { [llength [$block getInsts]] - [dict size $masters] }]
+utl::info FLW 1134 "$mode repair: $added cells added, [llength $changed] nets to route again."
+
+foreach {scene setup hold} [join [eco_worst_slacks]] {
+  utl::info FLW 1135 "After the $mode repair at $scene: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns\
+ (unrouted nets without wire)."
+}
+
+write_db $::env(ECO_OUT)

@@ -1,0 +1,60 @@
+# Detailed routing of the ECO nets on their global routes, antenna repair and
+# filler cells
+
+read_db $::env(ECO_ODB)
+source $::env(FLOW_DIR)/scripts/pre_grt.tcl
+
+# Wires off the nets of pins that had no access point in an earlier attempt
+#
+# On the routed database detailed_route stopped with DRT-1231 on pins of nets
+# that the ECO had not touched. Such a net routes once its old wire is gone,
+# so flow/Makefile keeps each failed attempt's log and starts again.
+set block [ord::get_db_block]
+set cleared {}
+foreach log [glob -nocomplain $::env(LOG_DIR)/5_4_eco_route_*.log] {
+  set handle [open $log]
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
+    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
+    }
+  }
+  close $handle
+}
+utl::info FLW 1143 "[llength $cleared] nets routed afresh after DRT-1231 in an earlier attempt."
+
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+
+# Antennas
+#
+# The rerouted nets can break antenna rules again, and each repair costs one
+# more detailed route.
+set rounds 0
+while { [check_antennas] > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+
+set handle [open $drc_report]
+set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+utl::info FLW 1140 "ECO route: $markers router markers, $antennas nets with antenna violations after $rounds repairs."
+if { $markers > 0 || $antennas > 0 } {
+  utl::error FLW 1141 "ECO route left $markers router markers and $antennas antenna violations."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+set violations [check_placement -verbose]
+if { $violations != 0 && $violations != "" } {
+  utl::error FLW 1142 "Placement after the ECO route has $violations violations."
+}
+
+write_db $::env(ECO_OUT)
