@@ -33,16 +33,16 @@ PYTHON   ?= python3
 
 all: place
 
-# Run-time SRAM views: no slew limit on the pins, antenna gate area on the inputs.
-# The stream's layer map is copied too (below).
-sram_views: $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m).lef $(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib) \
-	$(KLAYOUT_TECH)
-
 # The platform's layer map has no entry for metal fill, so the fill of the
 # database never reached the GDS. The copy puts it on the kit's fill layers.
 PLATFORM_LYT = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 KLAYOUT_TECH = $(WORK_HOME)/klayout_tech/sky130hd.lyt
 FILL_LAYERS  = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+# Run-time SRAM views: no slew limit on the pins, antenna gate area on the inputs.
+# The stream's layer map is copied too (below).
+sram_views: $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m).lef $(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib) \
+	$(KLAYOUT_TECH)
 
 $(KLAYOUT_TECH): $(PLATFORM_LYT)
 	mkdir -p $(dir $@)
