@@ -117,3 +117,13 @@ the slow corner unless a row says otherwise.
      - 0 router markers
      - 49.88% with fill and taps, 328,905 um2 of cells
      - routing.rst
+   * - pass 4
+     - 11dcc94, finished at 3a85edc
+     - GDS and full sign-off, no ECO (FAIL: slack, clocks on stale pending rows, electrical)
+     - +0.320 (sign-off, ss)
+     - 0.000
+     - -0.750 (func_b, ss)
+     - 0
+     - 0 router markers, drc 0
+     - 50.28% with fill and taps, 348,534 um2 of cells
+     - pass4.rst
