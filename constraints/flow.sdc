@@ -20,13 +20,32 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # the scan muxes, and never runs at the same time as they do.
 set_clock_groups -physically_exclusive -group clk_scan -group {clk_a clk_b clk_fab}
 
-# Format A holds the B-side gated clock low. The constant sits after the gate,
-# so that the gate's own setup and hold against clk_b are still checked.
-set_case_analysis 0 [get_pins u_clock_mux.u_gate_b/GCLK]
+# Formats
+# The tree is built in format A: clk_b stops at the B-side gate, since two
+# clocks on the core tree's root would stop the tree builder. Once the tree is
+# built (post_cts.tcl reads this file again with ::clock_tree_built set), both
+# formats are timed in one view: clk_a and clk_b each reach the core through
+# their own gate, and never together, since the mux passes one of them. Repair
+# after the tree then sees the paths that exist only in format B, such as the
+# B-side enable into the status synchronizer, which is inside one clock there.
+set both_formats [expr { [info exists ::clock_tree_built] && $::clock_tree_built }]
+if { $both_formats } {
+  # post_cts.tcl starts from the placement's constraints, which still hold
+  # format A's constant and cut arc on the B side: they are taken back here.
+  # Where they were never set, these commands change nothing.
+  unset_case_analysis [get_pins u_clock_mux.u_gate_b/GCLK]
+  unset_disable_timing -from CLK -to GCLK [get_cells u_clock_mux.u_gate_b]
+  set_clock_groups -physically_exclusive -group clk_a -group clk_b
+} else {
+  # Format A holds the B-side gated clock low. The constant sits after the
+  # gate, so that the gate's own setup and hold against clk_b are still checked.
+  set_case_analysis 0 [get_pins u_clock_mux.u_gate_b/GCLK]
 
-# The timer's clock network ignores that constant and would hang clk_b on every
-# core register as a second clock, so the gate's clock arc is cut as well.
-set_disable_timing -from CLK -to GCLK [get_cells u_clock_mux.u_gate_b]
+  # The timer's clock network ignores that constant and would hang clk_b on
+  # every core register as a second clock, so the gate's clock arc is cut as
+  # well.
+  set_disable_timing -from CLK -to GCLK [get_cells u_clock_mux.u_gate_b]
+}
 
 # Derates
 set_timing_derate -early 0.95
@@ -86,8 +105,9 @@ set_false_path -hold -to $host_syncs
 
 # A FIFO word is read on the other clock only after the synchronized write
 # pointer shows it written, two or more cycles after its last change.
-set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_command_fifo.g_entry*word*] -to [get_clocks clk_a]
-set_false_path -hold -from [get_cells u_command_fifo.g_entry*word*] -to [get_clocks clk_a]
+# Once both formats are timed, clk_b reads it on the core as well.
+set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_command_fifo.g_entry*word*] -to [get_clocks {clk_a clk_b}]
+set_false_path -hold -from [get_cells u_command_fifo.g_entry*word*] -to [get_clocks {clk_a clk_b}]
 set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_response_fifo.g_entry*word*] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_cells u_response_fifo.g_entry*word*] -to [get_clocks clk_fab]
 
@@ -101,6 +121,14 @@ set_false_path -hold -from [get_cells u_rewrite.list_count*] -to [get_clocks clk
 # in u_cmd. The format register and the A-side enable reach the B-side
 # synchronizer. All are bounded like the host crossings.
 set_max_delay 12.5 -ignore_clock_latency -from [get_cells u_clock_mux.u_sync_b.q*] -to [get_pins {u_clock_mux.u_sync_a.meta*/D u_cmd.u_mux_sync.meta*/D}]
-set_false_path -hold -from [get_cells u_clock_mux.u_sync_b.q*] -to [get_pins {u_clock_mux.u_sync_a.meta*/D u_cmd.u_mux_sync.meta*/D}]
+set_false_path -hold -from [get_cells u_clock_mux.u_sync_b.q*] -to [get_pins u_clock_mux.u_sync_a.meta*/D]
+# In format B the status synchronizer runs on clk_b, the B-side enable's own
+# clock, so its hold is checked once both formats are timed. Before that, the
+# path crosses from clk_b to clk_a and its hold is not checked.
+if { $both_formats } {
+  unset_path_exceptions -hold -from [get_cells u_clock_mux.u_sync_b.q*] -to [get_pins u_cmd.u_mux_sync.meta*/D]
+} else {
+  set_false_path -hold -from [get_cells u_clock_mux.u_sync_b.q*] -to [get_pins u_cmd.u_mux_sync.meta*/D]
+}
 set_max_delay 12.5 -ignore_clock_latency -to [get_pins u_clock_mux.u_sync_b.meta*/D]
 set_false_path -hold -to [get_pins u_clock_mux.u_sync_b.meta*/D]

@@ -80,6 +80,12 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_checks.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
 export SETUP_SLACK_MARGIN     = 0.0
+# Every repair_design keeps 20% from the slew and capacitance limits. At ss,
+# pass 4's sign-off read a net with diodes 20% over its slew limit and 23%
+# over its capacitance limit, and a placement buffer's net 7% over, where the
+# global route's estimate had shown none over.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export TNS_END_PERCENT        = 100
 
 # Clock tree

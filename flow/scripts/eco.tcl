@@ -144,6 +144,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The tie cells' padding (pre_grt.tcl) is checked on locked cells too, and on
+# pass 4 a locked conb_1 that the router had left beside another cell failed it
+# (DPL-0033). The new and resized cells carry the padding instead, so that none
+# of them lands beside a tie cell.
+set moved {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    lappend moved [$inst getName]
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+if { [llength $moved] > 0 } {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
+utl::info FLW 1137 "[llength $moved] new or resized cells to legalize."
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

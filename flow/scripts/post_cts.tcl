@@ -439,7 +439,10 @@ foreach inst [$block getInsts] {
 utl::info FLW 987 "Trunk rule on $trunks clock nets."
 
 # Port delays count from the registers' mean clock arrival once the tree is
-# built, so the SDC is read again. ORFS has dropped SDC_FILE by now.
+# built, so the SDC is read again. ORFS has dropped SDC_FILE by now. With the
+# tree built, the SDC times both formats at once (see its Formats section), so
+# this repair and every later stage, which read the constraints written here,
+# see the paths that exist only in format B.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
