@@ -35,7 +35,15 @@ if { $both_formats } {
   # Where they were never set, these commands change nothing.
   unset_case_analysis [get_pins u_clock_mux.u_gate_b/GCLK]
   unset_disable_timing -from CLK -to GCLK [get_cells u_clock_mux.u_gate_b]
-  set_clock_groups -physically_exclusive -group clk_a -group clk_b
+
+  # The mux passes one of clk_a and clk_b to the core, so no core path has
+  # clk_a at one end and clk_b at the other. We cut such paths with false
+  # paths, because a clock group set here did not stop them in the tree
+  # stage's session, where this file is read a second time. This also cuts the
+  # synchronizer crossings between the two mux sides, which lose their bound
+  # in this view only. The mode SDCs keep it.
+  set_false_path -from [get_clocks clk_a] -to [get_clocks clk_b]
+  set_false_path -from [get_clocks clk_b] -to [get_clocks clk_a]
 } else {
   # Format A holds the B-side gated clock low. The constant sits after the
   # gate, so that the gate's own setup and hold against clk_b are still checked.
