@@ -18,8 +18,8 @@ global_connect
 # several diodes, so the nets are repaired again here, with the margins of
 # config.mk, and the new buffers are legalized and routed.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 set violations [check_placement -verbose]
