@@ -513,3 +513,84 @@ After the tree stage the worst clock-pin slew at typ is 130 ps (at
 u_map.u_bank3's clk1), with none over 150 ps, and setup after repair is
 +0.73 ns. The tree now has 685 gate copies (329 before) and 226 twins. The
 routed figures of this tree are in the pass-4 record.
+
+Round 5 on extracted parasitics
+-------------------------------
+
+The fifth tree read 3.39 ns insertion and 0.41 ns skew on clk_core at the
+tree stage, and 3.62 / 0.71 ns on pass 4's slow SPEF (clk_fab 2.95 / 0.55
+against 3.41 / 0.94). To find out why, the routed pass-4 database was timed
+at ss in func_a twice, once on the flow's placement estimate and once on the
+slow SPEF, and every clock net was compared stage by stage. No flow stage was
+run for this. Our own script reproduced the clock report's figures exactly on
+both.
+
+The gap sits in a few long nets, not in the per-micron values. The root nets
+from the mux outputs to the first branch buffers (1.2 to 2.8 mm, each driven
+by one clkbuf_16 beside the mux) are routed 1.25 (clk_core) to 1.56 (clk_fab)
+times their Steiner length on average, because they go round the SRAM
+macros. On clk_fab a few level-3 twin nets, whose twins had been moved
+halfway towards loads behind the list0 macro, are routed 2.0 to 2.5 times
+their Steiner length. The longer wire raises the far-end slew, and the buffer
+below pays most of the delay. The latest core sink shows it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage to u_cmd.taken_count[14]
+     - Estimate (ps)
+     - SPEF (ps)
+     - Slew estimate / SPEF (ps)
+   * - root buffer clk_core_gate_1_root5733_t1
+     - 590
+     - 629
+     - 434 / 571
+   * - root wire (2,202 um routed, 1,411 um Steiner)
+     - 31
+     - 123
+     - 437 / 611
+   * - level-2 buffer clkbuf_2_3_0_clk_core
+     - 416
+     - 498
+     - 87 / 97
+
+Together these take 212 of the 232 ps by which that sink is later on the
+SPEF. The early end moves the other way. The register trunks are not
+detoured, and their extracted capacitance is 0.86 times the estimate,
+because the trunk rule's double spacing cuts the coupling, so the earliest
+sinks arrive 45 ps sooner. The skew gap is the sum of both. On clk_fab, six of
+the eight root nets are routed 2.3 to 2.8 mm, and the latest sink is 607 ps
+later on the SPEF than on the estimate.
+
+The per-micron values are close, apart from one error. Capacitance per routed
+micron is 0.15 to 0.18 fF/um against the estimate's 0.177. layer_rc.tcl reads
+met3 and met4 resistance from the rules' OVER 0 table (0.116 ohm/um). A fit
+of the SPEF's resistors over 1,574 clock nets gives 0.18 to 0.23 ohm/um,
+which matches the rules' RESOVER table, twice the value read. That error
+alone is worth about 20 ps of insertion. Leaf and gate nets are routed 65 to
+95% on met1 and met2, although MIN_CLK_ROUTING_LAYER is met3, but they are
+short and cost a few ps.
+
+No single clock wire RC reproduces the SPEF. Raising R and C together moves
+early and late sinks alike, so insertion can be matched while skew stays 0.13
+to 0.21 ns short, and the two trees need different values. With 0.232 ohm/um
+and 0.165 fF/um, and each long clock net estimated at its routed length, the
+estimate came within 52 ps of the SPEF (3.623 / 0.659 ns on clk_core, 3.440 /
+0.945 ns on clk_fab). The routed lengths come from this database's own
+routing, though, so this is a diagnosis and not yet an estimate that the tree
+stage can use.
+
+For the next round:
+
+- Route the root trunks through a channel that the router takes, with a
+  buffer at its mouth. Every root buffer sits beside the mux under the 40 um
+  channel at x = 1248 to 1288 um, and none of the trunks uses that channel.
+  They run along the south edge to the channel at x = 1994 um or west of the
+  histogram macro. Why the router avoids the 40 um channels was not measured.
+- Keep a twin beside its buffer when the line to its loads crosses a macro.
+- Take resistance from the RESOVER table in layer_rc.tcl.
+- Judge the tree on global-route parasitics before detailed routing.
+  Lowering CLOCK_SKEW_TARGET will not help while the detours remain, because
+  the estimate picks the wrong latest sink on clk_core.
+
+None of these was tried. Pass 5 was built with the round-5 tree as it stands.
