@@ -11,21 +11,6 @@ if { $violations != 0 && $violations != "" } {
 }
 global_connect
 
-# Design rules again, with the diodes' load on the nets
-#
-# The stage's own repair_design ran before the diodes. On pass 4 sign-off then
-# read 63 slew and 9 capacitance misses at ss, most of them on nets that had
-# several diodes, so the nets are repaired again here, with the margins of
-# config.mk, and the new buffers are legalized and routed.
-estimate_parasitics -global_routing
-repair_design_helper
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-set violations [check_placement -verbose]
-if { $violations != 0 && $violations != "" } {
-  utl::error FLW 1103 "Placement after the repair on the diodes' load has $violations violations."
-}
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
