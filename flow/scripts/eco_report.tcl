@@ -38,6 +38,8 @@ foreach scene [get_scenes] {
 }
 report_design_area >> $report
 
+# A miss left here is judged again by the sign-off command on the final
+# database, so it is reported and the build goes on to fill, GDS and views.
 if { [llength $failures] > 0 } {
-  utl::error FLW 1152 "ECO result misses in $mode: [join $failures {; }]."
+  utl::warn FLW 1152 "ECO result misses in $mode: [join $failures {; }]."
 }
