@@ -10,8 +10,6 @@ if { $violations != 0 && $violations != "" } {
   utl::error FLW 1102 "Placement after antenna repair has $violations violations."
 }
 global_connect
-
-global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
