@@ -131,7 +131,12 @@ marker for them::
 
 lvs, routing and parasitics read the same 43 nets, and drc the wire stubs
 left on them. The database before the ECO has none of this (pass 5b, below).
-Why the router cut those nets was not found. A second ECO round on a copy of
+The ECO did not touch these nets. Their cells, places, wires and guides are
+the same in the database before the ECO and in each mode's result, so the
+detailed route in the ECO's last session cut them. Our guess, not yet tested,
+is that the router rerouted the nets with the trunk rule, which it checks at
+the LEF's spacing, and the fix to try first is to take the rule off those
+nets (setNonDefaultRule NULL) before the ECO's route. A second ECO round on a copy of
 the result stopped in detailed routing with "pin not visited" on the same
 nets. The hold misses at tt and ff come from the ECO's route too. Its hold
 buffers were placed on nets without wires (EST-0027), and the routed nets

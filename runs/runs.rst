@@ -127,3 +127,13 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0
      - 50.28% with fill and taps, 348,534 um2 of cells
      - pass4.rst
+   * - pass 5
+     - b218fa0, finished at 9b060df
+     - GDS with the ECO stage, views, full sign-off by ``make signoff`` (FAIL: routing, drc, lvs, parasitics on 43 clock nets that the ECO route opened; slack)
+     - +0.966 (sign-off, ss)
+     - 0.000
+     - -0.034 (ff, every mode)
+     - 0
+     - 0 router markers, drc 115 minimum-area markers
+     - 50.35% with fill and taps, 352,065 um2 of cells
+     - pass5.rst
