@@ -131,9 +131,10 @@ marker for them::
 
 lvs, routing and parasitics read the same 43 nets, and drc the wire stubs
 left on them. The database before the ECO has none of this (pass 5b, below).
-The ECO did not touch these nets. Their cells, places, wires and guides are
-the same in the database before the ECO and in each mode's result, so the
-detailed route in the ECO's last session cut them. Our guess, not yet tested,
+The ECO did not touch these nets. For the three nets that we read, the cells
+and their places are the same before the ECO and in each mode's result, and
+each net keeps its wire and its guides, so the detailed route in the ECO's
+last session cut them. Our guess, not yet tested,
 is that the router rerouted the nets with the trunk rule, which it checks at
 the LEF's spacing, and the fix to try first is to take the rule off those
 nets (setNonDefaultRule NULL) before the ECO's route. A second ECO round on a copy of
