@@ -8,12 +8,20 @@ two host streams on the north edge, and clocks, resets and scan on the south
 edge. The behaviour at the ports is specified in the Porrima-SVS interface
 document, and the structure behind them in the Porrima-SVS plan.
 
+Every figure in these notes comes from run pass 5b, the database of pass 5
+(commit 9b060df) before its ECO stage, as recorded in the pass-5 run record.
+Its views are the hand-off candidates, because pass 5's ECO stage left 43
+clock nets open. The design is not signed off, and the open items are listed
+in the README.
+
 Views
 -----
 
 ``make views`` writes the views from the routed database into
-``build/flow/views``. Every view is written in an OpenROAD session of its own,
-and a session that fails leaves no view under its final name.
+``build/flow/views``, and ``make signoff`` builds them before it runs the
+sign-off command. Every view is written in an OpenROAD session of its own,
+with one corner loaded, and a session that fails leaves no view under its
+final name.
 
 .. list-table::
    :header-rows: 1
@@ -21,21 +29,19 @@ and a session that fails leaves no view under its final name.
    * - File
      - Contents
    * - porrima_svs.gds
-     - layout, with the SRAM layouts merged in
+     - layout with metal fill, the SRAM layouts merged in
    * - porrima_svs.lef
-     - abstract with the outline, the pins and an obstruction over the whole block on every layer up to met5
+     - abstract with the outline, the pins with their antenna areas, the VDD and VSS pins at the strap ends, and an obstruction over the block on every layer up to met5
    * - porrima_svs_<mode>_<corner>.lib
-     - timing model of one mode (func_a, func_b or shift) at one corner (slow or fast), six files
+     - timing model of one mode (func_a, func_b or shift) at one corner (slow, typ or fast), nine files
    * - porrima_svs_<corner>.spef
-     - parasitics of the routed block, two files
+     - parasitics of the routed block, three files
    * - porrima_svs.v
      - routed netlist without fill, decap and tap cells
-   * - porrima_svs_<mode>.sdc
-     - the block's own constraints, one file per mode
-
-The Liberty and LEF serve a hierarchical SoC analysis. For flat timing, the
-netlist is read with the SPEF of the same corner (``read_spef -path`` with the
-instance name).
+   * - porrima_svs_<mode>_<corner>_soc.sdc
+     - constraints for an SoC session, one file per mode and corner
+   * - porrima_svs_<mode>_closure.sdc
+     - the block's own constraints as it was closed to, one file per mode
 
 .. list-table::
    :header-rows: 1
@@ -47,20 +53,29 @@ instance name).
    * - slow
      - sky130_fd_sc_hd__ss_100C_1v60
      - rules.openrcx.sky130A.max.calibre
-     - setup and hold
+     - setup, hold, slew, capacitance
+   * - typ
+     - sky130_fd_sc_hd__tt_025C_1v80
+     - rules.openrcx.sky130A.nom.calibre
+     - setup, hold, clock-pin slew
    * - fast
      - sky130_fd_sc_hd__ff_n40C_1v95
      - rules.openrcx.sky130A.min.calibre
-     - hold
+     - setup, hold
 
-The SRAMs have only a typical model (TT, 1.8 V, 25 C), which both corners
-use. Figures that depend on it are estimates.
+The SRAMs have only a typical model (TT, 1.8 V, 25 C), which every corner
+uses with a 10% derate each way. Every figure below that includes an SRAM
+path is therefore an estimate.
+
+The Liberty and LEF serve a hierarchical SoC analysis. For flat timing, the
+netlist is read with the SPEF of the same corner (``read_spef -path`` with the
+instance name) and the SoC SDC of the mode.
 
 Pins
 ----
 
 Positions are pin centres from the lower left corner of the block, read from
-the placed database. The LEF is the reference.
+pass 5's LEF. The LEF is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -71,40 +86,46 @@ the placed database. The LEF is the reference.
      - Position
    * - west
      - met3
-     - smp_data[47:0], smp_valid, in bit order from the bottom
+     - smp_data[47:0], in bit order from the bottom, and smp_valid
      - y = 639.5 to 704.8 um
    * - west
      - met3
      - wr_inhibit
-     - y = 991.8 um
+     - y = 997.2 um
    * - north
      - met2
-     - s_axis_tdata[31:0], s_axis_tvalid, s_axis_tready, s_axis_tlast
-     - x = 664.5 to 929.4 um
+     - s_axis_tdata[31:0], s_axis_tlast, s_axis_tready, s_axis_tvalid
+     - x = 667.2 to 924.8 um
    * - north
      - met2
-     - m_axis_tdata[31:0], m_axis_tvalid, m_axis_tready, m_axis_tlast
-     - x = 1499.8 to 1602.9 um
+     - m_axis_tdata[31:0], m_axis_tready, m_axis_tvalid, m_axis_tlast
+     - x = 1484.2 to 1596.4 um
    * - south
      - met2
-     - clk_a, clk_b, clk_scan, clk_fab, side by side
-     - x = 1264.8 to 1270.3 um
+     - clk_a, clk_b, test_mode, rst_core_n, clk_scan, clk_fab, rst_fab_n, from west to east
+     - x = 1264.8 to 1270.8 um
    * - south
      - met2
-     - test_mode, rst_core_n, rst_fab_n
-     - x = 1254.2 to 1275.3 um
+     - scan_en
+     - x = 186.1 um
    * - south
      - met2
-     - scan_en, scan_in[7:0], scan_out[7:0]
-     - x = 171.3 to 2210.1 um
+     - scan_in[7:0]
+     - x = 517.3 to 1523.8 um
+   * - south
+     - met2
+     - scan_out[7:0]
+     - x = 629.5 to 2430.9 um
    * - west and east
      - met5
      - VDD, VSS
-     - every strap end, see below
+     - every strap end, see Power
 
 The clock pins are 0.28 x 2.0 um, the other met2 pins 0.14 x 0.485 um and the
-met3 pins 0.8 x 0.3 um. Signals inside use met1 to met4, and met5 carries only
-the grid. The SoC cannot route across the block on any layer.
+met3 pins 0.8 x 0.3 um. Every signal pin carries its antenna gate area
+(inputs) or diffusion area (outputs) from the routed database. Signals
+inside use met1 to met4, and met5 carries only the grid. The SoC cannot route
+across the block on any layer.
 
 Power
 -----
@@ -113,14 +134,20 @@ The block has one supply pair, VDD at 1.8 V and VSS, and the SRAMs' vccd1 and
 vssd1 are joined to them inside. Both nets are met5 straps, 1.6 um wide, that
 run east to west across the whole block at a pitch of 27.2 um per net. The
 first VSS strap is centred at y = 24.48 um and the first VDD strap at
-y = 38.08 um, giving 67 VSS and 66 VDD straps. The LEF pins are the straps
-with a 1.6 um square at each end.
+y = 38.08 um, giving 67 VSS and 66 VDD straps. The LEF's VDD and VSS pins are
+a 1.6 um square at each end of every strap, on the west and the east edge.
 
-The SoC must connect every strap at both ends, on the west and the east edge.
-Those ends are the sources of our IR analysis, in which each SRAM draws 6 mW.
-The static drop limit of 3% per rail covers the SoC grid and the block
-together, because their drops add. The block's own share is the drop it
-measures from the strap ends at sign-off.
+The SoC must connect every strap at both ends. Those ends are the sources of
+our IR analysis, which gave a static drop of 0.05% (0.93 mV) on each rail with the
+workload's activity and 6 mW for each SRAM. The drop limit of 3% per rail
+covers the SoC grid and the block together, because their drops add.
+
+Power from the workload is 121.2 mW in func_a. It is the sign-off command's
+figure, from the switching activity of the bench's sustained scan. The
+SRAMs' share, 79.0 mW, rests on their typical-only views and the 6 mW each
+that the block's limits give them, so it is an estimate. No workload was run in
+func_b. Its clock is 20% slower, so its power will be lower by about that
+share of the switching power. Shift was not analysed.
 
 Clocks and modes
 ----------------
@@ -150,8 +177,6 @@ time. A glitch-free mux inside the block picks one of them as the core clock
 synchronizer and clock gate next to the pin. When test_mode is high, clk_scan
 drives the core and host trees through two scan muxes.
 
-Each mode has one SDC and one Liberty model per corner.
-
 .. list-table::
    :header-rows: 1
 
@@ -168,17 +193,20 @@ Each mode has one SDC and one Liberty model per corner.
      - clk_scan on every data port except wr_inhibit, which is held high
      - test_mode = 1, scan_en = 1, both resets high
 
-All six models contain the same cell, so only one mode's model may be loaded
-in an analysis. OpenSTA reports mismatched arcs (warning 1111) when func_a and
-func_b are read into one session. The models were written without the SDC's
-driving cell, because write_timing_model would add the buffer's delay to every
-arc and the SoC brings its own driver. Setup, hold and clock tree paths are
-single values taken at an input transition of 0.10 ns (slow) or 0.04 ns
-(fast), and clock-to-output arcs are tables over the output load.
+All nine models contain the same cell, so only one mode's model may be
+loaded in an analysis. The models were written without the SDC's driving
+cell, because write_timing_model would add the buffer's delay to every arc
+and the SoC brings its own driver. Setup, hold and clock tree paths are
+single values taken at an input transition of 0.10 ns (slow), 0.06 ns (typ)
+or 0.04 ns (fast), and clock-to-output arcs are tables over the output load.
 
-The models contain the corner's delays only. write_timing_model leaves out the
-SDC's clock uncertainty (0.40 ns setup, 0.05 ns hold) and its 5% OCV derate,
-so the SoC applies its own uncertainty and derate to the model as to any cell.
+Note that the models contain the corner's delays without any on-chip
+variation. write_timing_model leaves out the SDC's 5% derate and its clock
+uncertainty (0.40 ns setup, 0.05 ns hold). At the slow corner the derate on a
+3.6 ns clock path and a 1 ns data path is worth up to about 0.25 ns, so a
+model's setup and hold figures are that much optimistic against the block's
+own sign-off. The SoC must apply its own uncertainty and derate to the model
+as to any cell.
 
 Port timing
 -----------
@@ -221,69 +249,81 @@ limit of 1.5 ns on every transition.
      - false path
      - 20.0 ns
 
-Note that every budget counts from the clock's mean arrival at the block's
-registers, not from the clock pin. The SDCs set this with ``-reference_pin``
-on the register nearest that mean. In func_a, for example, smp_data may change
-up to 5.0 ns after the clk_a edge reaches the block's average register, which
-is 3.29 ns after the edge at the clk_a pin on the test database below. The
-front end's launching registers should be clocked about that late, or the
-difference comes out of the budget. Every port has a register at the block
-edge except two. m_axis_tready drives the load enable of the m_axis output
-register directly, and wr_inhibit passes one OR gate with test_mode after its
-register.
+Every budget counts from the clock's mean arrival at the block's registers,
+not from the clock pin. The SoC SDCs write that arrival as a number for their
+corner, with a comment naming where it was measured. In func_a at the slow
+corner, for example, smp_data may change up to 5.0 ns after the clk_a edge
+reaches the block's average register, which is 3.09 ns after the edge
+at the clk_a pin. The front end's launching registers should be clocked about
+that late, or the difference comes out of the budget. Every port has a
+register at the block edge except two. m_axis_tready drives the load enable
+of the m_axis output register directly, and wr_inhibit passes one OR gate
+with test_mode after its register.
 
 Clock insertion
 ---------------
 
 The SoC should balance its registers on the same clock against the mean
-register arrival below. These figures were measured on the clock tree database
-of run ci-3 (``4_cts.odb``, before routing, with placement estimates of the
-parasitics), in the sessions that wrote its Liberty models. The routed
-figures replace them at hand-off.
+register arrival below. The mean is taken over the active edge of every
+register, midway between early and late arrival, without the SRAMs, in the
+session that wrote each Liberty model. The latest is the model's
+max_clock_tree_path (rising). Neither includes the OCV derate.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Clock
-     - Slow mean (ns)
-     - Slow latest (ns)
-     - Fast mean (ns)
-     - Fast latest (ns)
+     - Slow mean / latest (ns)
+     - Typ mean / latest (ns)
+     - Fast mean / latest (ns)
    * - func_a
      - clk_a
-     - 3.288
-     - 3.451
-     - 1.188
-     - 1.265
+     - 3.092 / 3.454
+     - 1.692 / 1.874
+     - 1.122 / 1.239
    * - func_b
      - clk_b
-     - 3.307
-     - 3.470
-     - 1.192
-     - 1.269
+     - 3.116 / 3.478
+     - 1.703 / 1.884
+     - 1.128 / 1.245
    * - func_a, func_b
      - clk_fab
-     - 2.529
-     - 2.836
-     - 0.916
-     - 1.043
+     - 2.762 / 3.114
+     - 1.536 / 1.733
+     - 1.015 / 1.138
    * - shift
      - clk_scan
-     - 2.773
-     - 2.993
-     - 1.020
-     - 1.121
+     - 2.654 / 3.136
+     - 1.478 / 1.745
+     - 0.983 / 1.146
 
-The mean is taken over the active edge of every register, midway between
-early and late arrival, without the SRAMs. The latest is the model's
-max_clock_tree_path (rising). Neither includes the OCV derate.
-
-The model's min_clock_tree_path for clk_a and clk_b is below 1 ps in every
-mode, because the mux's synchronizers sit right at the pins. A tool that takes
-the midpoint of the min and max paths as the block's insertion delay would be
-about 1.6 ns short of the mean at the slow corner, so use the mean from this
+The model's min_clock_tree_path for clk_a and clk_b is the arrival at the
+mux's synchronizers, which sit right at the pins. A tool that takes the
+midpoint of the min and max paths as the block's insertion delay would be
+about 1.3 ns short of the mean at the slow corner, so use the mean from this
 table.
+
+The block's own clock report on the slow corner's SPEF, with the SDC's
+derate, gives the spread behind these figures. Both trees miss the block's
+targets of 3.5 ns of insertion and 0.6 ns of skew, so the SoC should expect
+the spread below until the tree is reworked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core latest / earliest (ns)
+     - clk_fab latest / earliest (ns)
+   * - func_a
+     - 3.632 / 2.877
+     - 3.289 / 2.469
+   * - func_b
+     - 3.663 / 2.908
+     - 3.289 / 2.469
+   * - shift
+     - 3.150 / 2.395
+     - 3.311 / 2.490
 
 Reset and test pins
 -------------------
@@ -299,30 +339,47 @@ and wr_inhibit is high from rst_core_n until the first scan finds a sync mark.
 test_mode and scan_en are static in mission mode and must be tied or held
 low there. In test mode the resets act directly on every register, clk_scan
 clocks both trees, and wr_inhibit is forced high, so the write channel stays
-off during test. The tester holds both resets high during shift, and clk_a and
-clk_b keep clocking the mux's synchronizers, which are outside the chains.
-Chains 0 to 5 hold the core registers and chains 6 and 7 the host side. Their
-lengths are in the Porrima-SVS plan, section Scan.
+off during test.
+
+Scan
+----
+
+The block has eight chains of scan flops, stitched by location.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock tree
+     - Flops per chain
+   * - 0 to 5
+     - clk_core
+     - 602, 602, 601, 601, 602, 601
+   * - 6 and 7
+     - clk_fab
+     - 434, 433
+
+To shift, the tester holds rst_core_n and rst_fab_n high, sets test_mode and
+scan_en to 1, and clocks clk_scan at up to 20 MHz. scan_in is sampled and
+scan_out changes on the rising edge of clk_scan, with the 20.0 ns budgets
+above. clk_a and clk_b keep clocking the mux's synchronizers, which are
+outside the chains. The scan shift simulation of pass 5b's routed netlist ran
+1,220 cycles through all eight chains with no mismatch. Capture is not timed.
 
 What the views do not cover
 ---------------------------
 
-- Timing exceptions. The models keep no false path, so the functional models
-  show clock-to-output arcs on scan_out, which the SoC must declare false in
-  those modes as our SDCs do. The reset ports carry setup arcs only.
+- On-chip variation and clock uncertainty, as described under Clocks and
+  modes.
+- Timing exceptions in the models. They keep no false path, so the functional
+  models show clock-to-output arcs on scan_out, which the SoC must declare
+  false in those modes, as the SoC SDCs do. The reset ports carry setup arcs
+  only.
 - Scan capture and any at-speed test. Only shift is timed.
-- Power. The models have no leakage or switching power, and VDD and VSS
-  appear in them as plain pins without arcs.
-- Antenna. The LEF pins have no antenna values, so an antenna check on the
-  SoC's routing does not see the gates behind them. The SoC should give the
-  input pins a gate area in its own copy of the LEF, or check antennas on the
-  flat GDS.
-- LVS. The netlist has no supply pins and leaves out fill, decap and tap
+- Power in the models. They have no leakage or switching power, and VDD and
+  VSS appear in them as plain pins without arcs.
+- LVS of the netlist. It has no supply pins and leaves out fill, decap and tap
   cells, so it serves timing and simulation. It keeps the antenna diodes,
-  whose pins the SPEF names.
-- The SDCs as SoC constraints. They source the sign-off kit's ``sdc.tcl`` for
-  ``at_mean_arrival`` and time the ports against the block's own registers,
-  so they record what the block was closed to, not how the SoC should be
-  constrained.
+  whose pins the SPEF names. LVS of the block was run on its GDS.
 - The internal clock crossings and the SRAM read timing, which were signed off
   in the block with the typical-only SRAM model.
