@@ -166,3 +166,80 @@ took the margin back:
 These were timed with the 43 open clock nets partly without parasitics, so
 they are not reliable figures for the block, and the clock report of this
 run is left out for the same reason.
+
+Pass 5b: the database before the ECO stage
+------------------------------------------
+
+To see what the flow gives without the ECO, pass 5's routed database before
+the ECO stage (5_3_fillcell.odb) was copied into a clone of 9b060df, then
+fill, the final report, the GDS and the views were made there (``make -C flow
+do-finish do-gds``, ``make views``), and the sign-off command ran on it
+without ``--record``, followed by ``make own-checks``::
+
+    SIGNOFF FAIL porrima_svs (not signed off): 25 passed; failed: antenna, slack, electrical, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+slack and electrical failed only on pending rows with no miss under them
+(func_b hold, slew and capacitance), and record because runs/signoff.csv in
+that clone still held pass 4's hold and setup. drc, lvs, routing and
+parasitics passed. The one real miss is an antenna ratio::
+
+    fail nets: 1 nets break an antenna rule: net6013 on met4 at u_grade.u_histogram.u_macro/din0[10] (ratio 12136.13, at most 11850.20)
+
+Detailed routing's five antenna rounds had left exactly one net (11 diodes a
+round), and the ECO's route is what repaired it on pass 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ss setup / hold (ns)
+     - tt setup / hold (ns)
+     - ff setup / hold (ns)
+   * - func_a
+     - +0.950 / +0.242
+     - +3.767 / +0.064
+     - +4.374 / +0.011
+   * - func_b
+     - +3.936 / +0.242
+     - +5.349 / +0.064
+     - +5.949 / +0.011
+   * - shift
+     - +7.015 / +0.242
+     - +9.815 / +0.064
+     - +10.762 / +0.011
+
+The func_b hold on the status synchronizer, -0.750 ns at ss on pass 4, is
+met in every corner. The worst hold in every mode at ff is
+u_command_fifo.u_rd_sync.q[0], +0.011 ns, under the 50 ps margin that the
+flow aims at but met. Against pass 4, setup at ss gained 0.63 ns and every
+slew and capacitance limit is met at every corner, so the 20% margins were
+enough without a repair on the routed database. Clock-pin slew at tt is
+128 ps, IR drop 0.05% (0.93 mV), power 121.2 mW, cell area 351,933 um2
+(50.35% with fill and taps), 1.973 m of wire.
+
+Own scripts: 7 passed and the clock report failed, as on pass 5. The
+clock-mux checks passed at every corner (least enable hold +0.217 ns at ff,
+least pulse-width slack +4.67 ns), the floorplan check gave 48.02%, the scan
+shift ran 1,220 cycles through all eight chains with no mismatch, and the
+four-state run, the receipt checks of the views and every spoiled copy
+behaved as they should. The clock report on the slow SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+   * - func_a
+     - 3.632 / 0.755
+     - 3.289 / 0.821
+   * - func_b
+     - 3.663 / 0.755
+     - 3.289 / 0.821
+   * - shift
+     - 3.150 / 0.755
+     - 3.311 / 0.821
+
+signoff/pending now holds pass 5b's two misses, the antenna net and the
+clock report, because pass 5b is the best routed database and the release
+and the hand-off views come from it.

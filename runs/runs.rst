@@ -137,3 +137,13 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 115 minimum-area markers
      - 50.35% with fill and taps, 352,065 um2 of cells
      - pass5.rst
+   * - pass 5b
+     - 9b060df
+     - pass 5's database before the ECO stage, to GDS, views and full sign-off (FAIL: antenna, one net; stale pending rows)
+     - +0.950 (sign-off, ss)
+     - 0.000
+     - +0.011 (ff, every mode)
+     - 0
+     - 0 router markers, drc 0
+     - 50.35% with fill and taps, 351,933 um2 of cells
+     - pass5.rst
