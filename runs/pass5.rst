@@ -208,6 +208,24 @@ round), and the ECO's route is what repaired it on pass 5.
      - +9.815 / +0.064
      - +10.762 / +0.011
 
+The worst paths of each mode, from the sign-off report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst setup (ss)
+     - Worst hold (ff)
+   * - func_a
+     - u_grade.pattern[19] to u_sync.tree[7].stage[7].compress.source[0][3]
+     - u_command_fifo.u_rd_sync.q[0] to u_command_fifo.g_entry[0].word[10] (SCD)
+   * - func_b
+     - u_map.u_bank3.u_macro/dout1[30] to u_map.u_bank3.dout1[30]
+     - the same as func_a
+   * - shift
+     - u_clock_mux.u_sync_a.q to u_cmd.u_mux_sync.meta[0]
+     - the same as func_a
+
 The func_b hold on the status synchronizer, -0.750 ns at ss on pass 4, is
 met in every corner. The worst hold in every mode at ff is
 u_command_fifo.u_rd_sync.q[0], +0.011 ns, under the 50 ps margin that the
