@@ -135,19 +135,19 @@ vssd1 are joined to them inside. Both nets are met5 straps, 1.6 um wide, that
 run east to west across the whole block at a pitch of 27.2 um per net. The
 first VSS strap is centred at y = 24.48 um and the first VDD strap at
 y = 38.08 um, giving 67 VSS and 66 VDD straps. The LEF's VDD and VSS pins are
-a 1.6 um square at each end of every strap, on the west and the east edge.
+the straps, each with a 1.6 um square at its west and east end.
 
 The SoC must connect every strap at both ends. Those ends are the sources of
-our IR analysis, which gave a static drop of 0.05% (0.93 mV) on each rail with the
-workload's activity and 6 mW for each SRAM. The drop limit of 3% per rail
+our IR analysis, which gave a static drop of 0.05% (0.93 mV) on each rail
+with the workload's activity and 6 mW for each SRAM. The drop limit of 3% per rail
 covers the SoC grid and the block together, because their drops add.
 
 Power from the workload is 121.2 mW in func_a. It is the sign-off command's
 figure, from the switching activity of the bench's sustained scan. The
 SRAMs' share, 79.0 mW, rests on their typical-only views and the 6 mW each
-that the block's limits give them, so it is an estimate. No workload was run in
-func_b. Its clock is 20% slower, so its power will be lower by about that
-share of the switching power. Shift was not analysed.
+that the block's limits give them, so it is an estimate. No workload was run
+in func_b. Its core clock is 20% slower, so its switching power will be lower
+by about that share. Shift was not analysed.
 
 Clocks and modes
 ----------------
