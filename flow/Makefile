@@ -111,7 +111,7 @@ eco: sram_views input_dates
 
 $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk \
 		$(foreach m,$(ECO_MODES),$(ECO_SDC_DIR)/$(m).sdc)
-	rm -f $@ $(LOGS)/5_4_eco_route_*.log
+	rm -f $@ $(LOGS)/5_4_eco_route_*.log $(ECO_DIR)/*.changed
 	mkdir -p $(ECO_DIR)
 	odb=$<; for mode in $(ECO_MODES); do \
 		$(call eco_step,5_4_eco_extract_$$mode,eco_extract.tcl,ECO_ODB=$$odb ECO_SPEF_DIR=$(ECO_DIR)/$$mode) \
@@ -119,12 +119,20 @@ $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk 
 			ECO_SPEF_DIR=$(ECO_DIR)/$$mode ECO_OUT=$(ECO_DIR)/$$mode.odb) || exit 1; \
 		odb=$(ECO_DIR)/$$mode.odb; \
 	done
-	for attempt in 1 2 3; do \
+	changed=0; for mode in $(ECO_MODES); do \
+		count=$$(cat $(ECO_DIR)/$$mode.odb.changed) || exit 1; \
+		[[ "$$count" =~ ^[0-9]+$$ ]] || { echo "unreadable count in $(ECO_DIR)/$$mode.odb.changed"; exit 1; }; \
+		changed=$$((changed + count)); \
+	done; \
+	if [ $$changed -eq 0 ]; then \
+		echo "ECO: no net changed in any mode, so the routed database stands as it is"; \
+		cp $< $(ECO_DIR)/routed.odb; \
+	else for attempt in 1 2 3; do \
 		$(call eco_step,5_4_eco_route,eco_route.tcl,ECO_ODB=$(ECO_DIR)/$(lastword $(ECO_MODES)).odb \
 			ECO_OUT=$(ECO_DIR)/routed.odb) && break; \
 		grep -q '\[ERROR DRT-1231\]' $(LOGS)/5_4_eco_route.log && [ $$attempt -lt 3 ] || exit 1; \
 		mv $(LOGS)/5_4_eco_route.log $(LOGS)/5_4_eco_route_$$attempt.log; \
-	done
+	done; fi
 	$(call eco_step,5_4_eco_extract,eco_extract.tcl,ECO_ODB=$(ECO_DIR)/routed.odb ECO_SPEF_DIR=$(ECO_DIR)/routed)
 	for mode in $(ECO_MODES); do \
 		$(call eco_step,5_4_eco_report_$$mode,eco_report.tcl,ECO_MODE=$$mode ECO_ODB=$(ECO_DIR)/routed.odb \

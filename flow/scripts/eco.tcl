@@ -10,6 +10,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The clock trunks' non-default rule off
+#
+# On pass 5 the ECO's incremental global and detailed route left 43 nets open,
+# every one of them a net with the trunk rule of post_cts.tcl, without a router
+# marker, and a second ECO round stopped on the same nets ("pin not visited").
+# The flow's own antenna rounds, in the detailed-route session, routed them
+# clean. Off the rule, such a net keeps its wide wires, which meet the default
+# width and spacing, and the incremental routers treat it like any other net.
+set ruled 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+utl::info FLW 1138 "Non-default rule taken off $ruled nets."
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 
@@ -183,6 +200,10 @@ dict for {name pins} $after {
 global_route -end_incremental
 set added [expr { [llength [$block getInsts]] - [dict size $masters] }]
 utl::info FLW 1134 "$mode repair: $added cells added, [llength $changed] nets to route again."
+# The count of nets to route again, read by flow/Makefile
+set handle [open $::env(ECO_OUT).changed w]
+puts $handle [llength $changed]
+close $handle
 
 foreach {scene setup hold} [join [eco_worst_slacks]] {
   utl::info FLW 1135 "After the $mode repair at $scene: setup [format %.3f $setup] ns, hold [format %.3f $hold] ns\
