@@ -152,9 +152,11 @@ do-%: sram_views
 	$(ORFS) do-$*
 
 # Insertion delay and skew from the clock ports, every mode, slow corner, on
-# placement parasitics unless CLOCK_SPEF names the slow corner's extraction
+# placement parasitics unless CLOCK_SPEF names the slow corner's extraction or
+# CLOCK_GLOBAL_ROUTE is 1 on a database with global routes
 CLOCK_ODB  ?= $(RESULTS)/4_1_cts.odb
 CLOCK_SPEF ?=
+CLOCK_GLOBAL_ROUTE ?= 0
 MODES      ?= func_a func_b shift
 MODE_SDC_DIR ?= $(REPO_DIR)/constraints
 SLOW_LIBS   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -165,7 +167,7 @@ SKEW_LIMIT      = 0.6
 
 clock_report: sram_views
 	@mkdir -p $(REPORTS); failed=0; for mode in $(MODES); do \
-		env ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode SLOW_LIBS="$(SLOW_LIBS)" \
+		env ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) GLOBAL_ROUTE=$(CLOCK_GLOBAL_ROUTE) SDC=$(MODE_SDC_DIR)/$$mode.sdc MODE=$$mode SLOW_LIBS="$(SLOW_LIBS)" \
 			RC_RULES_SLOW=$(RC_RULES).max.calibre RC_RULES_FAST=$(RC_RULES).min.calibre \
 			INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
 			$(OPENROAD) -no_init -exit $(FLOW_DIR)/scripts/clock_report.tcl > $(REPORTS)/clock_$$mode.log 2>&1 \

@@ -30,6 +30,14 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) != "" } {
   }
   read_spef $::env(SPEF)
   set parasitics "extracted parasitics ([file tail $::env(SPEF)])"
+} elseif { [info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE) == 1 } {
+  # A database from global routing or later carries its routes, and the
+  # estimate then follows each net's route, detours round the macros included
+  if { ![grt::have_routes] } {
+    utl::error FLW 964 "clock_report: $::env(ODB) has no global routes."
+  }
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
 } else {
   estimate_parasitics -placement
   set parasitics "placement parasitics"

@@ -427,7 +427,15 @@ utl::info FLW 992 "$split_drivers leaf drivers split for clock-pin slew at the t
 # router stopped with GRT-0183 (heap underflow) on a level-4 net, and with it
 # on the third level and its twins (pass 4) it dropped the rule from four
 # level-3 nets for congestion and then stopped the same way on a fifth.
-create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
+#
+# The spacing is the layers' minimum. At double spacing the root trunks from
+# the muxes took the 40 um channel above them only in part: the global router
+# sent clk_core's and clk_fab's gate trunks round the histogram macro, 1.7 to
+# 1.9 times their half-perimeter (2.3 and 3.3 mm), and on the same placement
+# the clock report on global-route parasitics read 3.79 ns insertion and
+# 0.74 ns skew on clk_core and 0.84 ns skew on clk_fab in func_a. At minimum
+# spacing it read 3.50 / 0.45 ns and 0.60 ns (runs/clock_tree.rst, round 6).
+create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.3 met4 0.3}
 set trunks 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
