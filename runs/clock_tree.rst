@@ -594,3 +594,70 @@ For the next round:
   the estimate picks the wrong latest sink on clk_core.
 
 None of these was tried. Pass 5 was built with the round-5 tree as it stands.
+
+Round 6 on global-route parasitics
+----------------------------------
+
+Each variant below rebuilt the tree and ran global routing with repair
+(``make -C flow do-4_1_cts do-4_cts do-5_1_grt``, 3 threads) on pass 6's
+placement (commit d55b799, whose tree is round 5's). The clock report then
+timed the global-route database on the routes' own parasitics
+(``make -C flow clock_report CLOCK_GLOBAL_ROUTE=1``, new in this round), in
+func_a at the slow corner, with layer_rc.tcl as committed. On pass 6's own
+global route that read 3.787 / 0.738 ns for clk_core and 3.401 / 0.836 ns for
+clk_fab, against 3.632 / 0.755 and 3.289 / 0.821 ns on pass 5b's slow SPEF
+(the same tree and placement). So the global-route figures run about 0.15 ns
+late on insertion and agree with the SPEF on skew to about 20 ps, where the
+placement estimate had read 0.3 ns too little skew.
+
+Cause, read on pass 6's global routes. The gate trunks leave the muxes at
+(1271, 18) um, and the 40 um channel between the histogram macro and map
+bank 0 (x = 1248 to 1288 um) runs straight north from there. Its met4 gcells
+held two or three nets each at y = 300 um, most of them clock trunks at the
+rule's double width and double spacing. The router sent the rest round the
+macros: clk_fab's gate trunk ran along the south edge to x = 690 um, north
+along the west side of the histogram macro to y = 1760 um and back east,
+3.0 mm of wire (wire capacitance over 0.177 fF/um) for a half-perimeter of
+1.76 mm, and clk_core's second gate trunk took 2.3 mm for 1.36 mm. Those two
+trunks end at the latest sinks of their trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - clk_core insertion / skew (ns)
+     - clk_fab insertion / skew (ns)
+     - Global route, setup ss / hold ff (ns)
+   * - round 5 tree (pass 6)
+     - 3.787 / 0.738
+     - 3.401 / 0.836
+     - +0.265 / -0.004
+   * - A: resistance from the RESOVER table in layer_rc.tcl
+     - 3.731 / 0.679
+     - 3.496 / 0.912
+     - +0.126 / +0.005
+   * - B: no trunk rule on the root and level-1 nets (34 nets keep it)
+     - 3.508 / 0.454
+     - 3.180 / 0.604
+     - +0.223 / +0.051
+   * - C: trunk rule at the layers' minimum spacing (0.3 um)
+     - 3.498 / 0.448
+     - 3.167 / 0.599
+     - +0.125 / +0.052
+
+Variant A was timed with the committed layer_rc.tcl, like the others. It
+changes the tree builder's and the twin steps' view of the wire, not the
+routes, and it made clk_fab worse, so it was not taken. Variants B and C both
+let the trunks through the channel: in C, clk_core's second gate trunk fell
+from 2.3 to 1.4 mm and clk_fab's two gate trunks from 3.0 and 3.3 to 1.9 and
+1.8 mm. C keeps the wider wire on every trunk and is committed (22b3ece).
+A fourth variant, C with CLOCK_SKEW_TARGET at 0.45 ns, turned no more leaf
+buffers into delay buffers than C (one), because on the placement estimate
+clk_fab's spread is already 0.52 ns, and was stopped at global routing.
+
+In C the latest clk_fab sink is the clk1 pin of the rewrite list-1 macro at
+3.167 ns, through a leaf buffer at (2256, 1669) um that drives the pin at the
+macro's south-west corner (2011, 1246) round the macro, and the earliest are
+the response FIFO's registers behind their gate at 2.568 ns. With the skew
+0.001 ns inside its limit on this estimate, clk_fab's skew is the item to
+watch on the routed SPEF.
