@@ -94,13 +94,17 @@ route: sram_views input_dates
 # replaces 5_route.odb, so fill, the final report and the GDS run on it.
 # Every mode is repaired in an OpenROAD session of its own, one after the
 # other on fresh extraction, then the changed nets are routed and the result
-# is timed again in every mode.
+# is timed again in every mode. Nets that the route left open, as the slow
+# corner's extraction shows them, are routed afresh, up to two more times.
 ECO_MODES   = func_a func_b shift
 ECO_SDC_DIR = $(REPO_DIR)/constraints
 ECO_DIR     = $(OBJECTS)/eco
 ECO_RESULT  = $(RESULTS)/5_4_eco.odb
 ECO_SCRIPTS = $(wildcard $(FLOW_DIR)/scripts/eco*.tcl)
 ECO_ENV     = ECO_WORK_DIR=$(ECO_DIR) ECO_SDC_DIR=$(ECO_SDC_DIR)
+# The slow corner's extraction of the routed result, the first of config.mk's
+# ECO_CORNERS, in which open nets are looked for
+ECO_OPEN_SPEF = $(ECO_DIR)/routed/ss_100C_1v60.spef
 
 # $(call eco_step,LOG,SCRIPT,SETTINGS)
 eco_step = time $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/scripts/$(2) RUN_LOG_NAME_STEM=$(1) $(ECO_ENV) $(3)
@@ -111,7 +115,7 @@ eco: sram_views input_dates
 
 $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk \
 		$(foreach m,$(ECO_MODES),$(ECO_SDC_DIR)/$(m).sdc)
-	rm -f $@ $(LOGS)/5_4_eco_route_*.log $(ECO_DIR)/*.changed
+	rm -f $@ $(LOGS)/5_4_eco_route_*.log $(ECO_DIR)/*.changed $(ECO_DIR)/open_nets.txt $(ECO_DIR)/routed_open_*.odb
 	mkdir -p $(ECO_DIR)
 	odb=$<; for mode in $(ECO_MODES); do \
 		$(call eco_step,5_4_eco_extract_$$mode,eco_extract.tcl,ECO_ODB=$$odb ECO_SPEF_DIR=$(ECO_DIR)/$$mode) \
@@ -134,6 +138,16 @@ $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk 
 		mv $(LOGS)/5_4_eco_route.log $(LOGS)/5_4_eco_route_$$attempt.log; \
 	done; fi
 	$(call eco_step,5_4_eco_extract,eco_extract.tcl,ECO_ODB=$(ECO_DIR)/routed.odb ECO_SPEF_DIR=$(ECO_DIR)/routed)
+	for round in 1 2 3; do \
+		$(PYTHON) $(FLOW_DIR)/scripts/spef_opens.py $(ECO_OPEN_SPEF) \
+			--out $(ECO_DIR)/open_nets.txt || exit 1; \
+		[ -s $(ECO_DIR)/open_nets.txt ] || break; \
+		[ $$round -lt 3 ] || { echo "ECO: nets still open after two more routes"; exit 1; }; \
+		mv $(ECO_DIR)/routed.odb $(ECO_DIR)/routed_open_$$round.odb; \
+		$(call eco_step,5_4_eco_reroute_$$round,eco_route.tcl,ECO_ODB=$(ECO_DIR)/routed_open_$$round.odb \
+			ECO_OUT=$(ECO_DIR)/routed.odb ECO_OPEN_NETS=$(ECO_DIR)/open_nets.txt) || exit 1; \
+		$(call eco_step,5_4_eco_extract,eco_extract.tcl,ECO_ODB=$(ECO_DIR)/routed.odb ECO_SPEF_DIR=$(ECO_DIR)/routed) || exit 1; \
+	done
 	for mode in $(ECO_MODES); do \
 		$(call eco_step,5_4_eco_report_$$mode,eco_report.tcl,ECO_MODE=$$mode ECO_ODB=$(ECO_DIR)/routed.odb \
 			ECO_SPEF_DIR=$(ECO_DIR)/routed) || exit 1; \

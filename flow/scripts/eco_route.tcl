@@ -26,6 +26,30 @@ foreach log [glob -nocomplain $::env(LOG_DIR)/5_4_eco_route_*.log] {
 }
 utl::info FLW 1143 "[llength $cleared] nets routed afresh after DRT-1231 in an earlier attempt."
 
+# Wires off the nets that an earlier route of this stage left open
+#
+# On pass 6 the ECO route left clknet_2_3_0_clk_core, a net of the trunk rule
+# that the ECO had not touched, in four pieces without a router marker, where
+# the database before the ECO had it whole. flow/Makefile finds such nets in
+# the extracted SPEF (spef_opens.py) and runs this script again on the routed
+# database with their names in ECO_OPEN_NETS.
+set reopened {}
+if { [info exists ::env(ECO_OPEN_NETS)] && $::env(ECO_OPEN_NETS) ne "" } {
+  set handle [open $::env(ECO_OPEN_NETS)]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 1145 "Open net $name is not in the database."
+    }
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend reopened $name
+  }
+  close $handle
+  utl::info FLW 1146 "[llength $reopened] open nets routed afresh: [join $reopened {, }]."
+}
+
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
