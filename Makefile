@@ -7,7 +7,8 @@ FLOW       = $(MAKE) --no-print-directory -C flow NUM_CORES=$(NUM_CORES)
 RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 
 # Checks that CI runs at every landing
-CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad
+CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad \
+	spef-opens
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
 	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean
@@ -126,6 +127,10 @@ scan-shift: placed-netlist
 
 scan-shift-bad: placed-netlist
 	! bash tests/scan_shift/run.sh --broken $(PLACED_NETLIST)
+
+# The ECO stage's open-net finder on a whole, an open and a cut SPEF
+spef-opens:
+	bash tests/spef_opens/run.sh
 
 # Full build to GDS with the ECO stage, the hand-off views, the sign-off
 # command, then the project's own scripts on the routed block. A flow failure
