@@ -147,3 +147,23 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0
      - 50.35% with fill and taps, 351,933 um2 of cells
      - pass5.rst
+   * - pass 6
+     - d55b799 (pending from eb217aa)
+     - GDS with the ECO stage, views, full sign-off by ``make signoff`` (FAIL: routing, drc, lvs, parasitics on one clock net that the ECO route left open)
+     - +0.960 (sign-off, ss)
+     - 0.000
+     - +0.054 (func_b, ff)
+     - 0
+     - 0 router markers before the ECO; drc 4 minimum-area markers on the open net
+     - 50.36% with fill and taps, 352,370 um2 of cells
+     - pass6.rst
+   * - round 6, variants A to C
+     - d55b799 with each change
+     - global route on pass 6's placement, 3 threads each
+     - +0.125 to +0.265 (global route)
+     - \-
+     - -0.004 to +0.052 (ff, global route)
+     - 0
+     - \-
+     - \-
+     - clock_tree.rst
