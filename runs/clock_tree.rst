@@ -661,3 +661,52 @@ macro's south-west corner (2011, 1246) round the macro, and the earliest are
 the response FIFO's registers behind their gate at 2.568 ns. With the skew
 0.001 ns inside its limit on this estimate, clk_fab's skew is the item to
 watch on the routed SPEF.
+
+Round 6 routed
+--------------
+
+Pass 7 built variant C (22b3ece) through detailed routing and the ECO stage
+(runs/pass7.rst). On the ECO result's slow extraction the clock report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core latest / earliest / skew (ns)
+     - clk_fab latest / earliest / skew (ns)
+   * - func_a
+     - 3.447 / 2.933 / 0.514
+     - 3.195 / 2.517 / 0.678
+   * - func_b
+     - 3.474 / 2.961 / 0.514
+     - 3.195 / 2.517 / 0.678
+   * - shift
+     - 2.961 / 2.447 / 0.514
+     - 3.218 / 2.540 / 0.678
+
+clk_core now meets both targets, insertion by 26 ps in func_b (pass 6, with
+round 5's tree: 3.603 / 0.715 ns). clk_fab's insertion fell from pass 6's
+3.310 ns to 3.195 ns, but its skew is 0.078 ns over (pass 6: 0.832 ns), and 0.079 ns more
+than the global-route estimate read. The latest fab sinks are the twelve
+dout1 registers of the rewrite list-1 macro at (1850 to 1862, 1670) um, and
+their path shows where the time goes::
+
+    u_clock_mux.u_fab_mux/X                 mux2_8     (1281,   18)  0.662
+    clk_fab_register_root5870_t1/X          clkbuf_16  (1287,   29)  1.218
+    clkbuf_2_3_0_clk_fab_int_regs_t3/X      clkbuf_16  (1483, 1239)  1.799
+    clkbuf_3_7_0_clk_fab_int_regs/X         clkbuf_16  (1282, 1301)  2.167
+    clkbuf_4_15__f_clk_fab_int_regs/X       clkbuf_16  (1590, 1242)  2.629  (2.792 at the next input)
+    clkbuf_sink_1005866/X                   clkbuf_16  (1887, 1682)  3.193
+
+The level-4 buffer sits at the south edge of the rewrite list-0 macro and
+its leaf buffer at the macro's north edge, so their net goes round the
+macro, and its wire alone takes 0.163 ns; the leaf then drives its registers
+in 0.40 ns from that slow edge. The level-3 buffer also runs back west of its
+parent. The earliest sinks are the response FIFO's registers behind their
+gate, whose leaf was already turned into a clkdlybuf4s18_2 by the tree
+stage's early-leaf step. So clk_fab's spread comes from leaf buffers fed
+across a macro, which round 5 listed (keep a twin beside its buffer when the
+line to its loads crosses a macro) and which is still not built. The next
+round should put a leaf buffer on the same side of a macro as its driver, or
+give such a leaf a driver of its own on its side, and judge on the routed
+SPEF, since the global-route estimate read this path 0.1 ns early.
