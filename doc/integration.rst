@@ -8,11 +8,11 @@ two host streams on the north edge, and clocks, resets and scan on the south
 edge. The behaviour at the ports is specified in the Porrima-SVS interface
 document, and the structure behind them in the Porrima-SVS plan.
 
-Every figure in these notes comes from run pass 5b, the database of pass 5
-(commit 9b060df) before its ECO stage, as recorded in the pass-5 run record.
-Its views are the hand-off candidates, because pass 5's ECO stage left 43
-clock nets open. The design is not signed off, and the open items are listed
-in the README.
+Every figure in these notes comes from run pass 8, one ``make signoff`` from
+a fresh clone of commit 058e66a, as recorded in the pass-7 and pass-8 run
+record, and its views are release 1.0. The design is not signed off: one
+SRAM data input is 1% over its slew limit at ss, and clk_fab's skew is over
+the block's own target. Both are listed in the README.
 
 Views
 -----
@@ -75,7 +75,7 @@ Pins
 ----
 
 Positions are pin centres from the lower left corner of the block, read from
-pass 5's LEF. The LEF is the reference.
+pass 8's LEF. The LEF is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ our IR analysis, which gave a static drop of 0.05% (0.93 mV) on each rail
 with the workload's activity and 6 mW for each SRAM. The drop limit of 3% per rail
 covers the SoC grid and the block together, because their drops add.
 
-Power from the workload is 121.2 mW in func_a. It is the sign-off command's
+Power from the workload is 121.1 mW in func_a. It is the sign-off command's
 figure, from the switching activity of the bench's sustained scan. The
 SRAMs' share, 79.0 mW, rests on their typical-only views and the 6 mW each
 that the block's limits give them, so it is an estimate. No workload was run
@@ -253,7 +253,7 @@ Every budget counts from the clock's mean arrival at the block's registers,
 not from the clock pin. The SoC SDCs write that arrival as a number for their
 corner, with a comment naming where it was measured. In func_a at the slow
 corner, for example, smp_data may change up to 5.0 ns after the clk_a edge
-reaches the block's average register, which is 3.09 ns after the edge
+reaches the block's average register, which is 3.05 ns after the edge
 at the clk_a pin. The front end's launching registers should be clocked about
 that late, or the difference comes out of the budget. Every port has a
 register at the block edge except two. m_axis_tready drives the load enable
@@ -279,24 +279,24 @@ max_clock_tree_path (rising). Neither includes the OCV derate.
      - Fast mean / latest (ns)
    * - func_a
      - clk_a
-     - 3.092 / 3.454
-     - 1.692 / 1.874
-     - 1.122 / 1.239
+     - 3.052 / 3.273
+     - 1.674 / 1.789
+     - 1.108 / 1.180
    * - func_b
      - clk_b
-     - 3.116 / 3.478
-     - 1.703 / 1.884
-     - 1.128 / 1.245
+     - 3.075 / 3.296
+     - 1.684 / 1.800
+     - 1.114 / 1.186
    * - func_a, func_b
      - clk_fab
-     - 2.762 / 3.114
-     - 1.536 / 1.733
-     - 1.015 / 1.138
+     - 2.647 / 3.024
+     - 1.468 / 1.722
+     - 0.972 / 1.136
    * - shift
      - clk_scan
-     - 2.654 / 3.136
-     - 1.478 / 1.745
-     - 0.983 / 1.146
+     - 2.600 / 3.047
+     - 1.450 / 1.735
+     - 0.963 / 1.143
 
 The model's min_clock_tree_path for clk_a and clk_b is the arrival at the
 mux's synchronizers, which sit right at the pins. A tool that takes the
@@ -305,9 +305,10 @@ about 1.3 ns short of the mean at the slow corner, so use the mean from this
 table.
 
 The block's own clock report on the slow corner's SPEF, with the SDC's
-derate, gives the spread behind these figures. Both trees miss the block's
-targets of 3.5 ns of insertion and 0.6 ns of skew, so the SoC should expect
-the spread below until the tree is reworked.
+derate, gives the spread behind these figures. clk_core meets the block's
+targets of 3.5 ns of insertion and 0.6 ns of skew; clk_fab meets the
+insertion target and misses the skew target by 0.078 ns, so the SoC should
+expect the spread below until that tree is reworked.
 
 .. list-table::
    :header-rows: 1
@@ -316,14 +317,14 @@ the spread below until the tree is reworked.
      - clk_core latest / earliest (ns)
      - clk_fab latest / earliest (ns)
    * - func_a
-     - 3.632 / 2.877
-     - 3.289 / 2.469
+     - 3.445 / 2.932
+     - 3.193 / 2.515
    * - func_b
-     - 3.663 / 2.908
-     - 3.289 / 2.469
+     - 3.473 / 2.960
+     - 3.193 / 2.515
    * - shift
-     - 3.150 / 2.395
-     - 3.311 / 2.490
+     - 2.959 / 2.447
+     - 3.216 / 2.538
 
 Reset and test pins
 -------------------
@@ -363,7 +364,7 @@ To shift, the tester holds rst_core_n and rst_fab_n high, sets test_mode and
 scan_en to 1, and clocks clk_scan at up to 20 MHz. scan_in is sampled and
 scan_out changes on the rising edge of clk_scan, with the 20.0 ns budgets
 above. clk_a and clk_b keep clocking the mux's synchronizers, which are
-outside the chains. The scan shift simulation of pass 5b's routed netlist ran
+outside the chains. The scan shift simulation of pass 8's routed netlist ran
 1,220 cycles through all eight chains with no mismatch. Capture is not timed.
 
 What the views do not cover

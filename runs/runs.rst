@@ -167,3 +167,23 @@ the slow corner unless a row says otherwise.
      - \-
      - \-
      - clock_tree.rst
+   * - pass 7
+     - 22b3ece, ECO stage and after at 058e66a
+     - GDS with the ECO stage, views, full sign-off by ``make signoff``, restarted once from the ECO stage (FAIL: electrical, one SRAM input 1% over its slew limit at ss)
+     - +0.556 (sign-off, ss)
+     - 0.000
+     - +0.049 (func_b, ff)
+     - 0
+     - 0 router markers, drc 0
+     - 50.32% with fill and taps, 350,740 um2 of cells
+     - pass7.rst
+   * - pass 8
+     - 058e66a (pending from 64d793a)
+     - one ``make signoff`` from a fresh clone: GDS with the ECO stage, views, full sign-off, own scripts (OPEN: the slew pin and clk_fab skew are pending)
+     - +0.556 (sign-off, ss)
+     - 0.000
+     - +0.049 (func_b, ff)
+     - 0
+     - 0 router markers, drc 0
+     - 50.32% with fill and taps, 350,740 um2 of cells
+     - pass7.rst
