@@ -11,7 +11,8 @@ only ECO scripts had changed, and ran to its end in 66 minutes.
 
 Pass 8 is ``make signoff`` on 8 threads from a fresh clone of 058e66a with
 an empty build folder, run beside pass 7's second half, and is the record of
-this commit. During its views stage the clone was brought to 64d793a by
+this commit. It ran to its end in 1 h 58 min of wall clock and exited with
+the failure of the clock report. During its views stage the clone was brought to 64d793a by
 ``git pull``, so that the sign-off command read the pending rows of pass 7's
 two misses; no flow file changed. Its flow stages and the ECO stage's
 figures equal pass 7's to the picosecond, and so do its sign-off figures

@@ -1,0 +1,48 @@
+Release 1.0
+===========
+
+Release 1.0 is the commit tagged v1.0. Its RTL, constraints and flow equal
+those of 058e66a, from which pass 8 built the block by one ``make signoff``
+on a fresh clone (runs/pass7.rst), and its views are pass 8's.
+
+**The design is not signed off.** Two misses stand, each in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Best figure
+     - Limit
+     - Cause
+   * - slew at ss, u_grade.u_thresholds.u_macro/din0[24], every mode
+     - 1.514 ns (pass 8)
+     - 1.5 ns
+     - 54 antenna diodes and 570 um of wire on one buf_4; the ECO did not change the net
+   * - clk_fab skew (the project's clock report on the slow SPEF)
+     - 0.678 ns (pass 8; 0.821 ns on pass 5b)
+     - 0.6 ns
+     - the latest leaf is fed round the rewrite list-0 macro
+
+Release run
+-----------
+
+``signoff run signoff/porrima_svs.toml --release -j 5 --out
+build/signoff/release`` was run in the main checkout with ``build`` linked to
+pass 8's build folder, and with the pending rows of 64d793a, which pass 8's
+own sign-off step read too. It gave::
+
+    SIGNOFF FAIL porrima_svs (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, levels, faults
+
+With ``--release`` nothing may be open, so the pending slew row does not
+turn its failure into an open item as in pass 8's run (SIGNOFF OPEN, 27
+passed). The release run also passed lock (the locked limits equal the
+specification's copy) and record (17 figures equal runs/signoff.csv), which
+pass 8's own run marked not applicable: its clone had no reference copy of
+the locked files beside it, and it wrote runs/signoff.csv with ``--record``
+instead of comparing. Every other check passed as in pass 8:
+slack, clocks, lvs, drc, routing, parasitics, antenna, ir, power, crossings,
+bench, coverage, mutants, gatesim and the rest.
+
+The project's own scripts on pass 8 passed seven of eight; the clock report
+failed on clk_fab's skew, as above. clk_core met its targets (3.445 / 3.473 /
+2.959 ns insertion in func_a / func_b / shift, 0.512 ns skew).
