@@ -132,6 +132,8 @@ export ECO_CORNERS          = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 export ECO_RC_RULES         = $(RC_RULES_SLOW) $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre $(RC_RULES_FAST)
 export ECO_CELL_LIB_DIR     = $(CELL_LIB_DIR)
 export ECO_SLEW_MARGIN      = 10
+# The SDCs' set_max_transition, which eco.tcl lowers by the margin to find drivers to upsize
+export ECO_MAX_TRANSITION   = 1.5
 export ECO_CAP_MARGIN       = 10
 export ECO_MACRO_BUFFER     = sky130_fd_sc_hd__buf_4
 export ECO_HOLD_BUFFER      = sky130_fd_sc_hd__dlygate4sd3_1

@@ -137,3 +137,23 @@ Layout
 ------
 
 runs/routed.png is pass 8's routed block, from flow/scripts/routed_picture.tcl.
+
+After the release: the slew pin in the ECO stage
+------------------------------------------------
+
+The ECO stage now upsizes the buffer that drives a pin still over the slew
+limit less its 10% margin, on the extracted parasitics, up to three rounds
+(flow/scripts/eco.tcl), because repair_design in that session judges its
+moves on a wire load model (EST-0027) and left net4819 as it was. The stage
+was run alone on a copy of pass 8's database before its ECO stage
+(5_3_fillcell.odb), on 8 threads, through its route, the open-net route and
+its report, in about 17 minutes::
+
+    [INFO FLW-1139] Slew drivers upsized: place4828 sky130_fd_sc_hd__buf_4 -> sky130_fd_sc_hd__buf_8; place4639 sky130_fd_sc_hd__buf_4 -> sky130_fd_sc_hd__buf_8; place4850 sky130_fd_sc_hd__buf_2 -> sky130_fd_sc_hd__buf_4.
+
+On the result's slow extraction u_grade.u_thresholds.u_macro/din0[24] read
+0.870 ns (1.514 ns on pass 8), the report found no slew, capacitance or
+fanout pin over in any mode or corner, setup and hold equalled pass 8's
+within 1 ps (hold at ff +0.053 ns), and no net was open. The sign-off command
+was not run on it, and no ``make signoff`` has been run with this stage, so
+release 1.0 and the README's figures do not include it.

@@ -96,6 +96,47 @@ utl::info FLW 1131 "$count SRAM outputs buffered at the pin."
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
+# Drivers of pins still over the slew limit less the ECO margin, one buffer
+# size up a round
+#
+# repair_design judges its moves on its own wire estimate, which in this
+# session is a wire load model (EST-0027), so it counted such nets as repaired
+# and changed nothing. On pass 8 that left u_grade.u_thresholds.u_macro/din0[24]
+# at 1.514 ns at ss: 570 um of wire and 54 antenna diodes on a buf_4. The
+# violators here are read on the extracted parasitics, against a limit that
+# is lowered by ECO_SLEW_MARGIN for the check and restored after it.
+set upsized {}
+for { set round 0 } { $round < 3 } { incr round } {
+  set drivers {}
+  set_max_transition [expr { $::env(ECO_MAX_TRANSITION) * (100 - $::env(ECO_SLEW_MARGIN)) / 100.0 }] [current_design]
+  foreach scene [get_scenes] {
+    foreach pin [eco_violators max_slew $scene] {
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set inst [$iterm getInst]
+          if { $inst ni $drivers } { lappend drivers $inst }
+        }
+      }
+    }
+  }
+  set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
+  set changed 0
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(sky130_fd_sc_hd__buf_)([0-9]+)$} $master -> family size] } {
+      set next [dict get {1 2 2 4 4 8 6 8 8 12 12 16 16 16} $size]
+      if { $next != $size } {
+        replace_cell [$inst getName] $family$next
+        lappend upsized "[$inst getName] $master -> $family$next"
+        incr changed
+      }
+    }
+  }
+  if { $changed == 0 } { break }
+}
+utl::info FLW 1139 "Slew drivers upsized: [join $upsized {; }]."
+
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
 
