@@ -116,6 +116,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_grt.tcl
 export GRT_LAYER_ADJUST     ?= 0.2 0.2 0.2 0.2
 export GLOBAL_ROUTE_ARGS    ?= -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Clock balance after global routing (clock_balance.tcl): leaves earlier than
+# this before their tree's latest sink get a series clock buffer. The skew
+# target is 0.6 ns on the routed SPEF. The global-route estimate read clk_fab's
+# skew 0.08 ns below the SPEF in passes 7 and 8, and the sinks of one leaf
+# spread by up to 0.05 ns, which leaves 0.07 ns.
+export CLOCK_BALANCE_TARGET ?= 0.40
 
 # Antenna repair runs in POST_GLOBAL_ROUTE_TCL with a ratio margin, so the
 # stock pass without one is left out.

@@ -1,5 +1,8 @@
-# After global routing and repair: antenna repair with margin, then the
-# stage's own checks and timing report
+# After global routing and repair: clock balance on the global routes, antenna
+# repair with margin, then the stage's own checks and timing report
+
+source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+clock_balance
 
 # The SRAM views carry an antenna gate area on each input (sram_views.py), so
 # nets into the macros are repaired too. The margin covers the ratio that the
