@@ -51,7 +51,7 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The insertion budget summed to exactly 3.5 ns and the far sinks lay 2.5 to 3.1 mm from the mux.
      - serious
      - Clock pins and mux at x = 1.3 mm south, west logic kept low, budget with the gate and 0.2 ns margin, tree trial on the first placement.
-     - clock-tree trial with make -C flow clock_report in three modes: 5.78 ns and 2.0 ns skew at first; 3.69 ns and 0.52 ns after two rounds, insertion still open in func_a and func_b (runs/clock_tree.rst)
+     - clock-tree trial with make -C flow clock_report in three modes: 5.78 ns and 2.0 ns skew at first; 3.69 ns and 0.52 ns after two rounds, insertion still open in func_a and func_b (runs/clock_tree.rst); on pass 10's routed SPEF, clk_core 3.448 ns latest and 0.462 ns skew, clk_fab 3.260 ns and 0.554 ns, all met (runs/pass9.rst)
    * - DR-8
      - Eight full-adder levels in one correlator stage took 12.22 ns.
      - serious

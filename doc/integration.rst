@@ -8,11 +8,10 @@ two host streams on the north edge, and clocks, resets and scan on the south
 edge. The behaviour at the ports is specified in the Porrima-SVS interface
 document, and the structure behind them in the Porrima-SVS plan.
 
-Every figure in these notes comes from run pass 8, one ``make signoff`` from
-a fresh clone of commit 058e66a, as recorded in the pass-7 and pass-8 run
-record, and its views are release 1.0. The design is not signed off: one
-SRAM data input is 1% over its slew limit at ss, and clk_fab's skew is over
-the block's own target. Both are listed in the README.
+Every figure in these notes comes from run pass 10, one ``make signoff``
+from a fresh clone of commit 1f70c52, as recorded in the pass-9 and pass-10
+run record, and its views are release 1.1. In that run the sign-off command
+gave SIGNOFF PASS and every one of the block's own scripts passed.
 
 Views
 -----
@@ -75,7 +74,7 @@ Pins
 ----
 
 Positions are pin centres from the lower left corner of the block, read from
-pass 8's LEF. The LEF is the reference.
+pass 10's LEF (pin shapes equal to pass 8's). The LEF is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +141,7 @@ our IR analysis, which gave a static drop of 0.05% (0.93 mV) on each rail
 with the workload's activity and 6 mW for each SRAM. The drop limit of 3% per rail
 covers the SoC grid and the block together, because their drops add.
 
-Power from the workload is 121.1 mW in func_a. It is the sign-off command's
+Power from the workload is 121.3 mW in func_a. It is the sign-off command's
 figure, from the switching activity of the bench's sustained scan. The
 SRAMs' share, 79.0 mW, rests on their typical-only views and the 6 mW each
 that the block's limits give them, so it is an estimate. No workload was run
@@ -279,24 +278,24 @@ max_clock_tree_path (rising). Neither includes the OCV derate.
      - Fast mean / latest (ns)
    * - func_a
      - clk_a
-     - 3.052 / 3.273
-     - 1.674 / 1.789
-     - 1.108 / 1.180
+     - 3.053 / 3.252
+     - 1.674 / 1.775
+     - 1.108 / 1.170
    * - func_b
      - clk_b
-     - 3.075 / 3.296
-     - 1.684 / 1.800
-     - 1.114 / 1.186
+     - 3.074 / 3.272
+     - 1.683 / 1.784
+     - 1.113 / 1.175
    * - func_a, func_b
      - clk_fab
-     - 2.647 / 3.024
-     - 1.468 / 1.722
-     - 0.972 / 1.136
+     - 2.731 / 3.066
+     - 1.512 / 1.734
+     - 1.000 / 1.133
    * - shift
      - clk_scan
-     - 2.600 / 3.047
-     - 1.450 / 1.735
-     - 0.963 / 1.143
+     - 2.616 / 3.088
+     - 1.458 / 1.746
+     - 0.969 / 1.141
 
 The model's min_clock_tree_path for clk_a and clk_b is the arrival at the
 mux's synchronizers, which sit right at the pins. A tool that takes the
@@ -305,10 +304,9 @@ about 1.3 ns short of the mean at the slow corner, so use the mean from this
 table.
 
 The block's own clock report on the slow corner's SPEF, with the SDC's
-derate, gives the spread behind these figures. clk_core meets the block's
-targets of 3.5 ns of insertion and 0.6 ns of skew; clk_fab meets the
-insertion target and misses the skew target by 0.078 ns, so the SoC should
-expect the spread below until that tree is reworked.
+derate, gives the spread behind these figures. Both trees meet the block's
+targets of 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.462 ns,
+clk_fab 0.554 ns).
 
 .. list-table::
    :header-rows: 1
@@ -317,14 +315,14 @@ expect the spread below until that tree is reworked.
      - clk_core latest / earliest (ns)
      - clk_fab latest / earliest (ns)
    * - func_a
-     - 3.445 / 2.932
-     - 3.193 / 2.515
+     - 3.423 / 2.961
+     - 3.237 / 2.683
    * - func_b
-     - 3.473 / 2.960
-     - 3.193 / 2.515
+     - 3.448 / 2.985
+     - 3.237 / 2.683
    * - shift
-     - 2.959 / 2.447
-     - 3.216 / 2.538
+     - 2.936 / 2.474
+     - 3.260 / 2.706
 
 Reset and test pins
 -------------------
@@ -364,7 +362,7 @@ To shift, the tester holds rst_core_n and rst_fab_n high, sets test_mode and
 scan_en to 1, and clocks clk_scan at up to 20 MHz. scan_in is sampled and
 scan_out changes on the rising edge of clk_scan, with the 20.0 ns budgets
 above. clk_a and clk_b keep clocking the mux's synchronizers, which are
-outside the chains. The scan shift simulation of pass 8's routed netlist ran
+outside the chains. The scan shift simulation of pass 10's routed netlist ran
 1,220 cycles through all eight chains with no mismatch. Capture is not timed.
 
 What the views do not cover

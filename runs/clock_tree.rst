@@ -710,3 +710,102 @@ line to its loads crosses a macro) and which is still not built. The next
 round should put a leaf buffer on the same side of a macro as its driver, or
 give such a leaf a driver of its own on its side, and judge on the routed
 SPEF, since the global-route estimate read this path 0.1 ns early.
+
+Round 7: balance on global routes
+---------------------------------
+
+Cause, read on pass 8's routed block (func_a, slow corner, the views' slow
+SPEF, every clk_fab sink timed and sorted): the 869 clk_fab sinks spread from
+2.515 to 3.193 ns, 18 of them below 2.55 ns and 47 above 3.0 ns. The late end
+is the list-0 and list-1 read registers and the host's registers north of the
+rewrite list macros, whose level-4 buffers put out 2.63 to 2.88 ns, against
+2.30 ns for the response FIFO's branch near the root; the early end is the
+response FIFO's registers (2.515 to 2.548 ns) and the command FIFO's gated
+registers (2.568 ns on). The tree stage's early-leaf step could not see this,
+because it times on placement parasitics, which put clk_fab's spread at
+0.52 ns, and it turned one leaf into a delay buffer.
+
+Fix (commit 1f70c52): a balance step at the start of the global-route stage's
+hook (flow/scripts/clock_balance.tcl). Once the stock global route and its
+repair are done, each tree is timed at the slow corner on global-route
+parasitics with test_mode held at 0. Every leaf unit (a leaf buffer, or a
+clock gate, which is a unit of its own) whose sinks all arrive more than
+CLOCK_BALANCE_TARGET (0.40 ns) before the tree's latest sink gets a clock
+buffer in series at its input (clkbuf_1, 0.28 ns at ss, or a clkdlybuf4s15,
+25 or 50), aimed at the middle of the window below the latest sink. The unit
+keeps its sinks, so their clock-pin slew does not change. Two rounds, each
+routed incrementally, then setup and hold repair with the flow's margins and
+an incremental route. The target is 0.40 ns because the global-route estimate
+read clk_fab's skew 0.08 ns below the SPEF in passes 7 and 8, and one unit's
+sinks spread by up to 0.05 ns.
+
+Judged at global route on pass 8's tree: ``make -C flow do-5_1_grt`` on
+6 threads from a copy of pass 8's 4_cts.odb (the same tree as at 1b42784),
+then ``make -C flow clock_report CLOCK_GLOBAL_ROUTE=1`` and the stage's own
+timing line (FLW-1103).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of pass 8's tree
+     - clk_core latest / earliest / skew (ns)
+     - clk_fab latest / earliest / skew (ns)
+     - Series buffers
+     - Setup ss / hold ff (ns)
+   * - without the step (the step's own survey)
+     - 3.518 / 3.066 / 0.453
+     - 3.167 / 2.563 / 0.604
+     - 0
+     - +0.125 / +0.052 (pass 8's 5_1_grt)
+   * - first version: target 0.45, a gate counted with the buffer above it
+     - 3.518 / 3.066 / 0.453
+     - 3.167 / 2.600 / 0.567
+     - 19
+     - +0.125 / -0.007
+   * - committed: target 0.40, each gate a unit of its own
+     - 3.518 / 3.104 / 0.414
+     - 3.167 / 2.749 / 0.418
+     - 151 (139 clkbuf_1, 12 clkdlybuf4s15_1)
+     - +0.125 / +0.052
+
+In the first version one leaf buffer fed command FIFO gates whose registers
+arrived from 2.600 to over 2.70 ns, so the buffer's latest sink was inside the
+window and its early gates kept 2.600 ns; the clock report on that database
+read the same 0.568 ns. Counting each gate as a unit of its own fixed that.
+The survey's figures equal the clock report's for clk_fab within 1 ps; for
+clk_core the survey reads 20 ps later, because the flow's SDC times clk_a and
+clk_b through the mux together. Whether the routed SPEF agrees is decided by
+pass 10, one make signoff at 1f70c52.
+
+Round 7 routed
+--------------
+
+Pass 10 (runs/pass9.rst) built round 7 from a fresh clone of 1f70c52 through
+detailed routing, the ECO stage and the views. On the views' slow SPEF the
+clock report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk_core latest / earliest / skew (ns)
+     - clk_fab latest / earliest / skew (ns)
+   * - func_a
+     - 3.423 / 2.961 / 0.462
+     - 3.237 / 2.683 / 0.554
+   * - func_b
+     - 3.448 / 2.985 / 0.462
+     - 3.237 / 2.683 / 0.554
+   * - shift
+     - 2.936 / 2.474 / 0.462
+     - 3.260 / 2.706 / 0.554
+
+Both trees now meet 3.5 ns of insertion and 0.6 ns of skew in every mode,
+clk_fab's skew by 0.046 ns. The earliest fab sink went from 2.515 to
+2.683 ns. The latest went from 3.193 to 3.237 ns, now on the list-0 read
+registers, behind a level-2 net that the ECO route left open and its next
+route rebuilt. The global-route estimate read clk_fab's skew 0.136 ns below
+this SPEF (0.418 against 0.554 ns), against 0.08 ns in passes 7 and 8, so
+the 0.40 ns target's margin was needed, and a change that moves the tree can
+need a smaller one. Before the ECO stage, on the detailed route's own
+extraction, clk_fab read 3.203 / 2.670 / 0.533 ns in func_a.

@@ -136,7 +136,7 @@ round the list-0 macro.
 Layout
 ------
 
-runs/routed.png is pass 8's routed block, from flow/scripts/routed_picture.tcl.
+runs/routed.png was pass 8's routed block until pass 10, which replaced it (runs/pass9.rst).
 
 After the release: the slew pin in the ECO stage
 ------------------------------------------------

@@ -187,3 +187,33 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0
      - 50.32% with fill and taps, 350,740 um2 of cells
      - pass7.rst
+   * - round 7, two versions
+     - 1b42784 with the clock balance (target 0.45, then 0.40 as committed in 1f70c52)
+     - global route on pass 8's tree, 6 threads each
+     - +0.125 (global route)
+     - \-
+     - -0.007, then +0.052 (ff, global route)
+     - 0
+     - \-
+     - \-
+     - clock_tree.rst
+   * - pass 9
+     - 1b42784
+     - one ``make signoff`` from a fresh clone on 8 threads: GDS with the ECO stage, views, full sign-off (PASS), own scripts (clock report FAIL on clk_fab skew 0.678 ns)
+     - +0.556 (sign-off, ss)
+     - 0.000
+     - +0.049 (func_b, ff)
+     - 0
+     - 0 router markers, drc 0
+     - 50.32% with fill and taps, 350,758 um2 of cells
+     - pass9.rst
+   * - pass 10
+     - 1f70c52
+     - one ``make signoff`` from a fresh clone on 7 threads: GDS with the clock balance and the ECO stage, views, full sign-off (PASS), own scripts (8 of 8 pass)
+     - +0.534 (sign-off, ss)
+     - 0.000
+     - +0.051 (func_b, ff)
+     - 0
+     - 0 router markers, drc 0
+     - 50.34% with fill and taps, 351,391 um2 of cells
+     - pass9.rst
