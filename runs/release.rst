@@ -1,5 +1,39 @@
-Release 1.0
-===========
+Releases
+========
+
+Release 1.1 (v1.1, signed off)
+------------------------------
+
+Release 1.1 is the commit tagged v1.1. Its RTL, constraints and flow equal
+those of 1f70c52, from which pass 10 built the block by one ``make signoff``
+on a fresh clone with an empty build folder (runs/pass9.rst), and its views
+are pass 10's. In pass 10 the sign-off command gave SIGNOFF PASS and all
+eight of the project's own scripts passed; signoff/pending is empty. The two
+misses of release 1.0 are closed: the SRAM input's slew by the ECO stage's
+driver upsizing (pass 9 and pass 10), and clk_fab's skew by the clock balance
+after global routing (0.554 ns in pass 10, against 0.6 ns).
+
+``signoff run signoff/porrima_svs.toml --release -j 8 --out
+build/signoff/release`` was run in the main checkout at e3fd17a, with
+``build`` linked to pass 10's build folder, from 07:25 to 07:50 UTC. It gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1483 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS porrima_svs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Lock compared the locked limits with the specification's copy, and record
+compared 17 figures with runs/signoff.csv as pass 10 wrote it. Every other
+check passed as in pass 10's own sign-off step. Its notes, as printed: lvs
+treats the SRAMs as black boxes (the kit's cells); the router's checker
+skips some LEF58_ENCLOSURE rules; the IR analysis is static with ideal
+supplies on the met5 pin shapes; the RTL equivalence compares with
+scan_en = 0, leaves the eight scan_out ports out, and rests 5 of 14,022
+compare points on 20,000 random cycles; and two control mutants survive
+(rtl/svs_grade.sv line 109 and rtl/svs_map.sv line 45, runs/verification.rst).
+
+Release 1.0 (v1.0, not signed off)
+-----------------------------------
 
 Release 1.0 is the commit tagged v1.0. Its RTL, constraints and flow equal
 those of 058e66a, from which pass 8 built the block by one ``make signoff``
@@ -23,8 +57,8 @@ on a fresh clone (runs/pass7.rst), and its views are pass 8's.
      - 0.6 ns
      - the latest leaf is fed round the rewrite list-0 macro
 
-Release run
------------
+Release 1.0's release run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/porrima_svs.toml --release -j 5 --out
 build/signoff/release`` was run in the main checkout with ``build`` linked to
