@@ -8,10 +8,12 @@ RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 
 # Checks that CI runs at every landing
 CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad \
-	spef-opens
+	spef-opens sram-gate-area
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
-	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean
+	eco-src eco-model eco-function eco eco-views eco-signoff \
+	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean \
+	sram-gate-area
 
 # CI runs the steps side by side on 12 threads of the CI machine's 15 cores:
 # function 8 and place 4. Once placement is done, its 4 go to early (2), the
@@ -132,6 +134,10 @@ scan-shift-bad: placed-netlist
 spef-opens:
 	bash tests/spef_opens/run.sh
 
+# Gate area behind the SRAM inputs from the kit's netlists, and spoiled copies that must be refused
+sram-gate-area:
+	bash tests/sram_gate_area/run.sh
+
 # Full build to GDS with the ECO stage, the hand-off views, the sign-off
 # command, then the project's own scripts on the routed block. A flow failure
 # stops the target; otherwise every check runs, and the target fails if any of
@@ -148,6 +154,50 @@ signoff:
 	signoff run $(CONFIG) -j $(NUM_CORES) --record 2>&1 | tee build/ci/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
+
+# Release 1.2: the grade ECO on the base block's routed database
+#
+# build/eco/src is a copy of the design with the patch of eco/ applied and the
+# test cases written again by its model. build/eco/design.json points the
+# sign-off command's function checks at that copy.
+ECO_CONFIG  := signoff/porrima_svs_eco.toml
+ECO_SRC      = build/eco/src
+ECO_RESULTS  = build/flow/results/sky130hd/porrima_svs/eco
+ECO_VIEWS    = build/flow/views_eco
+ECO_PATCH    = eco/grade_limits.patch
+
+eco-src:
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl model tb doc design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	cd $(ECO_SRC) && python3 model/make_cases.py > ../cases.log
+	python3 eco/design_json.py $(ECO_SRC) > build/eco/design.json
+
+eco-model: eco-src
+	cd $(ECO_SRC) && python3 model/test_model.py
+
+eco-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function -j $(NUM_CORES)
+
+eco: eco-src
+	$(FLOW) grade_eco ECO_RTL="$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))"
+
+eco-views:
+	$(FLOW) views VIEW_ODB=$(abspath $(ECO_RESULTS))/6_final.odb VIEWS=$(abspath $(ECO_VIEWS))
+
+# The base block's build, the ECO, its views, the ECO's sign-off and the own
+# scripts on the ECO database
+eco-signoff:
+	@mkdir -p build/ci
+	$(MAKE) --no-print-directory finish views
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-views
+	@failed=0; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out build/signoff/porrima_svs_eco 2>&1 | tee build/ci/eco_signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
+	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) FLOW_VARIANT=eco || failed=1; \
 	exit $$failed
 
 own-checks:

@@ -356,6 +356,48 @@ update a cycle is kept, including back-to-back updates to one word. The
 histogram counters use the same pipeline with a 32-bit saturating increment
 in place of the maximum.
 
+Antenna gate area of the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's LEF of the two macros has no antenna data, so OpenROAD would see no
+gate behind an SRAM input and never repair the net into it. The flow
+therefore reads a copy of each LEF in which every input pin carries an
+ANTENNAGATEAREA, and the figure comes from the SPICE netlist that the SRAM
+kit ships with each macro. From each input port of the macro's top
+subcircuit the net is followed down through every subcircuit instance on it,
+and W x L times m of every transistor whose gate is on the net is added up.
+The netlists give W and L in microns. No input net reaches a source or drain
+inside the macro, so no pin has a diode of its own.
+
+Every input except the clocks ends at the D input of one OpenRAM flip-flop,
+which drives an nfet of 1 x 0.15 um and a pfet of 3 x 0.15 um. csb0, csb1
+and web0 also pass such a flip-flop first, in the control logic. Each clock
+ends at the first inverter of the control logic's clock driver, a pfet of
+1.12 x 0.15 um and an nfet of 0.36 x 0.15 um. Both macros give the same
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Gates reached
+     - Gate area
+   * - din0, addr0, addr1, wmask0, csb0, csb1, web0
+     - one flip-flop's D
+     - 0.600 um2
+   * - clk0, clk1
+     - one inverter
+     - 0.222 um2
+
+Every input pin of a macro gets the smallest of these figures, 0.222 um2,
+because a smaller gate area gives a larger antenna ratio and so errs on the
+safe side. A magic extraction of the kit's GDS of both macros, traced in the
+same way, gave the same gate area and the same two transistors on every input
+pin. The metal inside the macro between the pin and these gates is not stated
+in the LEF and is not counted. The flat 0.06 um2 used up to release 1.1 had
+no source and was about a quarter of the figure used now, so antenna repair
+puts fewer diodes on the nets into the macros.
+
 Correlator stage depth
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -14,20 +14,21 @@ export FLOW_HOME PDK_ROOT
 # The platform's config sets KLAYOUT_TECH_FILE after ours, so the stream's
 # layer map (below) is passed on the command line.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) \
 	KLAYOUT_TECH_FILE=$(KLAYOUT_TECH)
 
-RESULTS  = $(WORK_HOME)/results/sky130hd/porrima_svs/base
-LOGS     = $(WORK_HOME)/logs/sky130hd/porrima_svs/base
-REPORTS  = $(WORK_HOME)/reports/sky130hd/porrima_svs/base
-OBJECTS  = $(WORK_HOME)/objects/sky130hd/porrima_svs/base
+FLOW_VARIANT ?= base
+RESULTS  = $(WORK_HOME)/results/sky130hd/porrima_svs/$(FLOW_VARIANT)
+LOGS     = $(WORK_HOME)/logs/sky130hd/porrima_svs/$(FLOW_VARIANT)
+REPORTS  = $(WORK_HOME)/reports/sky130hd/porrima_svs/$(FLOW_VARIANT)
+OBJECTS  = $(WORK_HOME)/objects/sky130hd/porrima_svs/$(FLOW_VARIANT)
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_VIEWS = $(WORK_HOME)/sram_views
 SRAM_MASTERS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 OPENROAD ?= openroad
 PYTHON   ?= python3
 
-.PHONY: all synth floorplan place global_place cts route eco finish clock_report clock_report_bad \
+.PHONY: all synth floorplan place global_place cts route eco grade_eco finish clock_report clock_report_bad \
 	clock_mux_proof clock_mux_proof_bad \
 	check_floorplan check_floorplan_bad sram_views input_dates views clean
 
@@ -39,7 +40,8 @@ PLATFORM_LYT = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 KLAYOUT_TECH = $(WORK_HOME)/klayout_tech/sky130hd.lyt
 FILL_LAYERS  = 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
 
-# Run-time SRAM views: no slew limit on the pins, antenna gate area on the inputs.
+# Run-time SRAM views: no slew limit on the pins, antenna gate area on the inputs
+# from the kit's netlist.
 # The stream's layer map is copied too (below).
 sram_views: $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/$(m).lef $(SRAM_VIEWS)/$(m)_TT_1p8V_25C.lib) \
 	$(KLAYOUT_TECH)
@@ -50,9 +52,10 @@ $(KLAYOUT_TECH): $(PLATFORM_LYT)
 	grep -q "met5.FILL : 59/28" $@.partial || { echo "layer map of $< not recognised"; exit 1; }
 	mv $@.partial $@
 
-$(SRAM_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef $(FLOW_DIR)/scripts/sram_views.py
+$(SRAM_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef $(SRAM_KIT)/spice/%.spice $(FLOW_DIR)/scripts/sram_views.py \
+		$(FLOW_DIR)/scripts/sram_gate_area.py
 	mkdir -p $(SRAM_VIEWS)
-	$(PYTHON) $(FLOW_DIR)/scripts/sram_views.py lef $< $@
+	$(PYTHON) $(FLOW_DIR)/scripts/sram_views.py lef $< $@ $(word 2,$^)
 
 $(SRAM_VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(FLOW_DIR)/scripts/sram_views.py
 	mkdir -p $(SRAM_VIEWS)
@@ -160,6 +163,36 @@ $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk 
 finish: eco
 	$(ORFS) finish
 	cd $(REPO_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/input_dates.py record $(MANIFEST)
+
+# Grade ECO of release 1.2 on the base block's routed database
+#
+# The base block's 5_route.odb is the ECO stage's result before metal fill.
+# The gate-level edit and its route go into the variant eco, whose ECO stage
+# then repairs as the base block's does. The patched RTL copy (ECO_RTL, made
+# by the top Makefile) is synthesized in the same variant for the equivalence
+# check. No stage of the base block is run here.
+BASE_RESULTS  = $(WORK_HOME)/results/sky130hd/porrima_svs/base
+GRADE_RESULTS = $(WORK_HOME)/results/sky130hd/porrima_svs/eco
+GRADE         = $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile FLOW_VARIANT=eco WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES)
+ECO_RTL      ?=
+
+grade_eco: sram_views
+	@test -n "$(ECO_RTL)" || { echo "grade_eco needs ECO_RTL, the patched RTL files"; exit 1; }
+	$(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" $(GRADE_RESULTS)/1_synth.odb
+	$(GRADE) $(GRADE_RESULTS)/5_3_fillcell.odb
+	$(GRADE) $(GRADE_RESULTS)/5_4_eco.odb
+	cp $(BASE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+$(GRADE_RESULTS)/5_3_edit.odb: $(BASE_RESULTS)/5_route.odb $(FLOW_DIR)/scripts/grade_eco.tcl $(FLOW_DIR)/scripts/pre_grt.tcl
+	mkdir -p $(GRADE_RESULTS)
+	$(call eco_step,5_3_grade_edit,grade_eco.tcl,GRADE_ECO_ODB=$< GRADE_ECO_OUT=$@)
+
+$(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/5_3_edit.odb $(FLOW_DIR)/scripts/eco_route.tcl
+	rm -f $(LOGS)/5_4_eco_route_*.log
+	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$< ECO_OUT=$@)
 
 # Restart from a saved stage, for example: make -C flow do-3_3_place_gp
 do-%: sram_views

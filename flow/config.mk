@@ -63,7 +63,7 @@ export IO_CONSTRAINTS        = $(FLOW_DIR)/scripts/io_constraints.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_TAPCELL_TCL      = $(FLOW_DIR)/scripts/clock_mux_place.tcl
 export PDN_TCL               = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL          = $(FLOW_DIR)/scripts/grid_check.tcl
+export POST_PDN_TCL          = $(FLOW_DIR)/scripts/post_pdn.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER     = met1
@@ -131,7 +131,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_drt.tcl
 export USE_FILL              = 1
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_checks.tcl
+# The final report times nothing: one session with the flow SDC and every
+# corner read ff hold 46 ps low against sign-off. The ECO stage's report, one
+# session a mode, is the flow's last timing.
 
 # ECO on the routed database (flow/Makefile, target eco)
 export ECO_CORNERS          = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95

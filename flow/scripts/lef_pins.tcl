@@ -60,8 +60,8 @@ if { [llength $bare] > 0 } {
 
 # Supply pins at the met5 strap ends
 #
-# pdngen leaves each strap in the pin as well as its two end squares. Only the
-# squares go into the LEF pin, because the SoC feeds the grid there, and the
+# The supply pins hold only the end squares of the met5 straps (post_pdn.tcl),
+# because the SoC feeds the grid there. They go into the LEF pin, and the
 # strap between them becomes an obstruction.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -3,17 +3,24 @@
 import re
 import sys
 
+import sram_gate_area
 
-def edit_lef(text):
+
+def edit_lef(text, gate_areas):
     # The kit's LEF has no antenna data, so nets into the macro would escape
-    # antenna repair. Every input pin gets ANTENNAGATEAREA 0.06.
+    # antenna repair. Every input pin gets the smallest gate area that any
+    # input reaches in the kit's netlist, the safe side of the antenna ratio.
+    area = min(found.area for found in gate_areas.values())
+
     def add_antenna(match):
         pin = match.group(0)
         if re.search(r"DIRECTION\s+INPUT\s*;", pin) and "ANTENNAGATEAREA" not in pin:
-            pin = re.sub(r"(DIRECTION\s+INPUT\s*;)", r"\1\n      ANTENNAGATEAREA 0.06 ;", pin, count=1)
+            if match.group(1) not in gate_areas:
+                raise SystemExit(f"sram_views.py: no gate area for input {match.group(1)}")
+            pin = re.sub(r"(DIRECTION\s+INPUT\s*;)", rf"\1\n      ANTENNAGATEAREA {area:.4f} ;", pin, count=1)
         return pin
 
-    return re.sub(r"PIN\s+(\S+).*?END\s+\1\b", add_antenna, text, flags=re.S)
+    return re.sub(r"PIN\s+(\S+).*?END\s+\1(?=\s)", add_antenna, text, flags=re.S)
 
 
 def edit_lib(text):
@@ -27,12 +34,25 @@ def edit_lib(text):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("lef", "lib"):
-        raise SystemExit("usage: sram_views.py lef|lib SOURCE TARGET")
-    kind, source, target = sys.argv[1:]
+    kind = sys.argv[1] if len(sys.argv) > 1 else ""
+    if (kind, len(sys.argv)) not in (("lef", 5), ("lib", 4)):
+        raise SystemExit("usage: sram_views.py lef SOURCE TARGET NETLIST | lib SOURCE TARGET")
+    source, target = sys.argv[2:4]
     with open(source) as handle:
         text = handle.read()
-    text = edit_lef(text) if kind == "lef" else edit_lib(text)
+
+    if kind == "lef":
+        macro = re.search(r"^\s*MACRO\s+(\S+)", text, re.M)
+        if not macro:
+            raise SystemExit(f"sram_views.py: no MACRO in {source}")
+        try:
+            areas = sram_gate_area.gate_areas(sys.argv[4], source, macro.group(1))
+        except (sram_gate_area.NetlistError, OSError) as error:
+            raise SystemExit(f"sram_views.py: {error}")
+        text = edit_lef(text, areas)
+    else:
+        text = edit_lib(text)
+
     with open(target, "w") as handle:
         handle.write(text)
 
