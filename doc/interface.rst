@@ -219,16 +219,25 @@ amin = min(A, B, C, D) and perr = max(abs(A - B), abs(C - D)):
      - none of the others
    * - marginal
      - 1
-     - amin < AMP_MARG or perr > PES_MARG
+     - amin <= AMP_MARG or perr >= PES_MARG
    * - bad
      - 2
-     - amin < AMP_BAD or perr > PES_BAD
+     - amin <= AMP_BAD or perr >= PES_BAD
    * - no sync
      - 3
      - unmatched wedge
 
 The highest code whose condition holds is the grade. Every wedge record is one
 wedge of the scan's wedge count.
+
+From release 1.2 the four limits are failing values, so a wedge exactly at a
+limit takes the worse grade. Release 1.1 compared strictly (amin < AMP_BAD,
+perr > PES_BAD, and likewise for the marginal limits) and passed such a wedge.
+With an amplitude limit of 0 a wedge whose weakest burst measures 0 takes that
+limit's grade, and with a position limit of 0 every matched wedge does. A
+position limit of 255 grades a wedge with perr = 255, which no sample stream
+can give, because the front end's filter keeps every burst amplitude at or
+below 156.
 
 Map window
 ~~~~~~~~~~
