@@ -11,7 +11,7 @@ CI_STEPS = model function four-state four-state-bad place early floorplan floorp
 	spef-opens sram-gate-area
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
-	eco-src eco-model eco-function eco eco-views eco-signoff \
+	eco-src eco-model eco-function eco eco-views eco-signoff receipt-release receipt-release-bad \
 	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean \
 	sram-gate-area
 
@@ -166,6 +166,7 @@ ECO_SRC      = build/eco/src
 ECO_RESULTS  = build/flow/results/sky130hd/porrima_svs/eco
 ECO_VIEWS    = build/flow/views_eco
 ECO_PATCH    = eco/grade_limits.patch
+BASE_VIEWS   = build/flow/views
 
 eco-src:
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
@@ -197,8 +198,16 @@ eco-signoff:
 	@failed=0; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out build/signoff/porrima_svs_eco 2>&1 | tee build/ci/eco_signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) FLOW_VARIANT=eco || failed=1; \
+	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) FLOW_VARIANT=eco \
+		OWN_CHECKS="$(OWN_CHECKS) receipt-release receipt-release-bad" || failed=1; \
 	exit $$failed
+
+# The ECO's views against the base block's: outline and pins equal, Liberty arcs within tolerance
+receipt-release:
+	$(FLOW) receipt_release VIEWS=$(abspath $(ECO_VIEWS)) RELEASE_OLD_VIEWS=$(abspath $(BASE_VIEWS)) FLOW_VARIANT=eco
+
+receipt-release-bad:
+	$(FLOW) receipt_release_bad VIEWS=$(abspath $(ECO_VIEWS)) FLOW_VARIANT=eco
 
 own-checks:
 	@passed=0; failed=0; \

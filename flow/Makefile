@@ -104,7 +104,9 @@ ECO_SDC_DIR = $(REPO_DIR)/constraints
 ECO_DIR     = $(OBJECTS)/eco
 ECO_RESULT  = $(RESULTS)/5_4_eco.odb
 ECO_SCRIPTS = $(wildcard $(FLOW_DIR)/scripts/eco*.tcl)
-ECO_ENV     = ECO_WORK_DIR=$(ECO_DIR) ECO_SDC_DIR=$(ECO_SDC_DIR)
+ECO_KEEP_CELLS ?=
+ECO_ENV     = ECO_WORK_DIR=$(ECO_DIR) ECO_SDC_DIR=$(ECO_SDC_DIR) ECO_RULED_NETS=$(ECO_DIR)/ruled_nets.txt \
+	ECO_KEEP_CELLS=$(ECO_KEEP_CELLS)
 # The slow corner's extraction of the routed result, the first of config.mk's
 # ECO_CORNERS, in which open nets are looked for
 ECO_OPEN_SPEF = $(ECO_DIR)/routed/ss_100C_1v60.spef
@@ -118,7 +120,8 @@ eco: sram_views input_dates
 
 $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk \
 		$(foreach m,$(ECO_MODES),$(ECO_SDC_DIR)/$(m).sdc)
-	rm -f $@ $(LOGS)/5_4_eco_route_*.log $(ECO_DIR)/*.changed $(ECO_DIR)/open_nets.txt $(ECO_DIR)/routed_open_*.odb
+	rm -f $@ $(LOGS)/5_4_eco_route_*.log $(ECO_DIR)/*.changed $(ECO_DIR)/open_nets.txt $(ECO_DIR)/routed_open_*.odb \
+		$(ECO_DIR)/ruled_nets.txt
 	mkdir -p $(ECO_DIR)
 	odb=$<; for mode in $(ECO_MODES); do \
 		$(call eco_step,5_4_eco_extract_$$mode,eco_extract.tcl,ECO_ODB=$$odb ECO_SPEF_DIR=$(ECO_DIR)/$$mode) \
@@ -181,7 +184,7 @@ grade_eco: sram_views
 	@test -n "$(ECO_RTL)" || { echo "grade_eco needs ECO_RTL, the patched RTL files"; exit 1; }
 	$(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" $(GRADE_RESULTS)/1_synth.odb
 	$(GRADE) $(GRADE_RESULTS)/5_3_fillcell.odb
-	$(GRADE) $(GRADE_RESULTS)/5_4_eco.odb
+	$(GRADE) $(GRADE_RESULTS)/5_4_eco.odb ECO_KEEP_CELLS=eco_grade_
 	cp $(BASE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-finish
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -192,7 +195,7 @@ $(GRADE_RESULTS)/5_3_edit.odb: $(BASE_RESULTS)/5_route.odb $(FLOW_DIR)/scripts/g
 
 $(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/5_3_edit.odb $(FLOW_DIR)/scripts/eco_route.tcl
 	rm -f $(LOGS)/5_4_eco_route_*.log
-	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$< ECO_OUT=$@)
+	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$< ECO_OUT=$@ ECO_RULED_NETS=$<.ruled)
 
 # Restart from a saved stage, for example: make -C flow do-3_3_place_gp
 do-%: sram_views
@@ -408,7 +411,7 @@ RECEIPT_RUNS = $(foreach m,$(RECEIPT_MODES),$(m)_slow $(m)_fast \
 	$(if $(wildcard $(VIEWS)/porrima_svs_$(m)_typ.lib),$(m)_typ))
 RECEIPT_SPOIL = $(PYTHON) $(FLOW_DIR)/scripts/receipt_spoil.py
 
-.PHONY: receipt receipt_bad receipt_lef receipt_lib receipt_typ
+.PHONY: receipt receipt_bad receipt_lef receipt_lib receipt_typ receipt_release receipt_release_bad
 
 receipt:
 	@failed=0; $(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile receipt_lef || failed=1; \
@@ -491,6 +494,49 @@ receipt_bad:
 	@$(RECEIPT_SPOIL) lib-shift $(VIEWS)/porrima_svs_func_a_slow.lib $(RECEIPT_BAD)/output.lib wr_inhibit rising_edge cell_rise 0.1
 	@$(call receipt_compare,$(RECEIPT_BAD)/output.lib,func_a_slow,$(RECEIPT_BAD)/output.log); status=$$?; \
 	$(call receipt_expect,output,$(RECEIPT_BAD)/lib_good.log,$(RECEIPT_BAD)/output.log,$$status,FAIL wr_inhibit rising_edge rise from clk_a)
+
+# Release against release
+#
+# A functional ECO keeps the outline and the pins, so the LEF in VIEWS must
+# equal the one in RELEASE_OLD_VIEWS in outline and in every pin. Each Liberty
+# model in both folders is compared arc by arc, and an arc that moved more
+# than the tolerance fails, because the SoC must then time the block again.
+RELEASE_OLD_VIEWS       ?=
+RELEASE_DELAY_TOLERANCE  = 0.005
+RELEASE_CAP_TOLERANCE    = 0.0005
+RELEASE_BAD              = $(RECEIPT_DIR)/release_bad
+
+# $(call receipt_release_run,OLD_VIEWS,NEW_VIEWS,LOG)
+receipt_release_run = mkdir -p $(RECEIPT_DIR) && $(PYTHON) $(FLOW_DIR)/scripts/receipt_release.py \
+	--old $(1) --new $(2) --delay-tolerance $(RELEASE_DELAY_TOLERANCE) \
+	--cap-tolerance $(RELEASE_CAP_TOLERANCE) > $(3) 2>&1
+
+receipt_release:
+	@test -n "$(RELEASE_OLD_VIEWS)" || { echo "FAIL receipt_release needs RELEASE_OLD_VIEWS"; exit 1; }
+	@$(call receipt_release_run,$(RELEASE_OLD_VIEWS),$(VIEWS),$(RECEIPT_DIR)/release.log); status=$$?; \
+	grep -E '^FAIL' $(RECEIPT_DIR)/release.log | head -40; grep -vE '^(FAIL| )' $(RECEIPT_DIR)/release.log; \
+	echo "arc table in $(RECEIPT_DIR)/release.log"; exit $$status
+
+# Each spoiled copy of VIEWS is compared with VIEWS itself, not with the old
+# release, so that it can fail only on its own fault. The copies hold only
+# the LEF and the models, which is all the check reads.
+receipt_release_bad:
+	@rm -rf $(RELEASE_BAD); mkdir -p $(RELEASE_BAD)
+	@$(call receipt_release_run,$(VIEWS),$(VIEWS),$(RELEASE_BAD)/good.log) || \
+		{ echo "the views fail against themselves"; grep '^FAIL' $(RELEASE_BAD)/good.log | head -5; exit 1; }
+	@for copy in moved_pin shifted_arc no_model; do \
+		mkdir -p $(RELEASE_BAD)/$$copy && cp $(VIEWS)/porrima_svs.lef $(VIEWS)/porrima_svs_*.lib $(RELEASE_BAD)/$$copy/ || exit 1; \
+	done
+	@$(RECEIPT_SPOIL) lef-move $(VIEWS)/porrima_svs.lef $(RELEASE_BAD)/moved_pin/porrima_svs.lef 'smp_data[0]' 0 0.34
+	@$(call receipt_release_run,$(VIEWS),$(RELEASE_BAD)/moved_pin,$(RELEASE_BAD)/moved_pin.log); status=$$?; \
+	$(call receipt_expect,moved_pin,$(RELEASE_BAD)/good.log,$(RELEASE_BAD)/moved_pin.log,$$status,FAIL porrima_svs.lef: smp_data[0] port shapes differ)
+	@$(RECEIPT_SPOIL) lib-shift $(VIEWS)/porrima_svs_func_b_slow.lib $(RELEASE_BAD)/shifted_arc/porrima_svs_func_b_slow.lib \
+		m_axis_tvalid rising_edge cell_fall 0.02
+	@$(call receipt_release_run,$(VIEWS),$(RELEASE_BAD)/shifted_arc,$(RELEASE_BAD)/shifted_arc.log); status=$$?; \
+	$(call receipt_expect,shifted_arc,$(RELEASE_BAD)/good.log,$(RELEASE_BAD)/shifted_arc.log,$$status,FAIL porrima_svs_func_b_slow.lib: m_axis_tvalid rising_edge clk_fab moved +0.02000 ns)
+	@rm $(RELEASE_BAD)/no_model/porrima_svs_shift_fast.lib
+	@$(call receipt_release_run,$(VIEWS),$(RELEASE_BAD)/no_model,$(RELEASE_BAD)/no_model.log); status=$$?; \
+	$(call receipt_expect,no_model,$(RELEASE_BAD)/good.log,$(RELEASE_BAD)/no_model.log,$$status,FAIL porrima_svs_shift_fast.lib: the model is in the old views but not in the new)
 
 clean:
 	rm -rf $(WORK_HOME)

@@ -19,14 +19,22 @@ set dbu [$block getDbUnitsPerMicron]
 # The flow's own antenna rounds, in the detailed-route session, routed them
 # clean. Off the rule, such a net keeps its wide wires, which meet the default
 # width and spacing, and the incremental routers treat it like any other net.
-set ruled 0
+# eco_route.tcl puts the rule back on from the list.
+set ruled {}
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] ne "NULL" } {
+    lappend ruled [$net getName] [[$net getNonDefaultRule] getName]
     $net setNonDefaultRule NULL
-    incr ruled
   }
 }
-utl::info FLW 1138 "Non-default rule taken off $ruled nets."
+if { [llength $ruled] > 0 } {
+  set handle [open $::env(ECO_WORK_DIR)/ruled_nets.txt w]
+  foreach {name rule} $ruled {
+    puts $handle "$name $rule"
+  }
+  close $handle
+}
+utl::info FLW 1138 "Non-default rule taken off [expr { [llength $ruled] / 2 }] nets."
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 
@@ -46,6 +54,20 @@ proc connections { block } {
     dict set found [$net getName] [lsort $pins]
   }
   return $found
+}
+
+# A functional ECO on a signed-off block keeps the block's cells as they are:
+# with ECO_KEEP_CELLS set, only cells whose names start with it, and cells
+# that this repair adds, may change.
+if { [info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne "" } {
+  set kept 0
+  foreach inst [$block getInsts] {
+    if { ![string match "$::env(ECO_KEEP_CELLS)*" [$inst getName]] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  utl::info FLW 1154 "$kept cells held as they are."
 }
 
 foreach {scene setup hold} [join [eco_worst_slacks]] {
@@ -123,6 +145,9 @@ for { set round 0 } { $round < 3 } { incr round } {
   set_max_transition $::env(ECO_MAX_TRANSITION) [current_design]
   set changed 0
   foreach inst $drivers {
+    if { [$inst isDoNotTouch] } {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if { [regexp {^(sky130_fd_sc_hd__buf_)([0-9]+)$} $master -> family size] } {
       set next [dict get {1 2 2 4 4 8 6 8 8 12 12 16 16 16} $size]

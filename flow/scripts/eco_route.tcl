@@ -50,6 +50,59 @@ if { [info exists ::env(ECO_OPEN_NETS)] && $::env(ECO_OPEN_NETS) ne "" } {
   utl::info FLW 1146 "[llength $reopened] open nets routed afresh: [join $reopened {, }]."
 }
 
+# The clock trunks' rule back on
+#
+# The repair sessions take it off for their global routes (eco.tcl), and the
+# trunks are routed here with it, as in the detailed-route stage.
+set rule_file [expr { [info exists ::env(ECO_RULED_NETS)] ? $::env(ECO_RULED_NETS) : "" }]
+set ruled 0
+if { $rule_file ne "" && [file exists $rule_file] } {
+  set handle [open $rule_file]
+  foreach {name rule_name} [read $handle] {
+    set net [$block findNet $name]
+    set rule [$block findNonDefaultRule $rule_name]
+    if { $net eq "NULL" || $rule eq "NULL" } {
+      utl::error FLW 1147 "Net $name or rule $rule_name of $rule_file is not in the database."
+    }
+    $net setNonDefaultRule $rule
+    incr ruled
+  }
+  close $handle
+}
+utl::info FLW 1148 "Non-default rule put back on $ruled nets."
+
+# Nets that the router's checker flags before any route
+#
+# The detailed-route stage leaves a few markers that only a fresh session
+# sees. On a copy of pass 11's database the checker found four met3 spacing
+# markers on clknet_2_3_0_clk_fab_int_regs_t3, between two 0.6 um trunk jogs
+# 0.23 um apart. This stage's detailed route then tore up that stretch alone,
+# and the net came back without the met4 wire beyond the cut, open and with no
+# marker, even where the ECO had changed nothing. Such nets lose their wires
+# here and are routed whole.
+proc checker_nets { report } {
+  drt::check_drc -output_file $report
+  set nets {}
+  set handle [open $report]
+  foreach line [regexp -all -inline -line {^\s*srcs:.*$} [read $handle]] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if { $name ni $nets } {
+        lappend nets $name
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+set flagged [checker_nets $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt]
+foreach name $flagged {
+  set net [$block findNet $name]
+  if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 1149 "[llength $flagged] nets in checker markers before the route, routed whole: [join $flagged {, }]."
+
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 detailed_route {*}$route_args
@@ -63,6 +116,37 @@ while { [check_antennas] > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
   repair_antennas
   detailed_route {*}$route_args
   incr rounds
+}
+
+# Markers that a later session would see, routed whole once more
+#
+# A net that was routed whole here and still has its marker is left as it is.
+# On pass 11's database that was one li1 marker 2 nm tall on _24596_, which
+# routing the net whole did not clear.
+set whole $flagged
+set rounds 0
+while { 1 } {
+  set flagged [checker_nets $::env(REPORTS_DIR)/5_4_eco_drc_after.rpt]
+  set again {}
+  foreach name $flagged {
+    set net [$block findNet $name]
+    if { $name ni $whole && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      lappend again $name
+    }
+  }
+  if { [llength $again] == 0 || $rounds == 2 } {
+    break
+  }
+  foreach name $again {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    lappend whole $name
+  }
+  utl::info FLW 1155 "[llength $again] nets in checker markers after the route, routed whole: [join $again {, }]."
+  detailed_route {*}$route_args
+  incr rounds
+}
+if { [llength $flagged] > 0 } {
+  utl::warn FLW 1153 "The checker still flags [join $flagged {, }] after the ECO route, see 5_4_eco_drc_after.rpt."
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 

@@ -1,7 +1,8 @@
 # Grade limits as failing values, at gate level on the routed block
 #
 # The old comparisons stay as they are. An equality term for each limit is
-# added to them in front of the two out_grade registers:
+# added to them in front of the two grade registers (out_grade, which the
+# netlist names after the port it drives, cls_grade):
 #   bad'      = bad | amin == AMP_BAD | perr == PES_BAD
 #   marginal' = marginal | amin == AMP_MARG | perr == PES_MARG
 # With m = rec_m_matched, D1 = !m | bad and D0 = !m | (!bad & marginal), so
@@ -26,12 +27,21 @@ proc master { name } {
   return $found
 }
 
-proc register { name } {
-  set inst [$::block findInst "$name\$_DFF_P_"]
-  if { $inst eq "NULL" } {
-    utl::error FLW 1402 "No register $name in the routed block."
+# Registers by their RTL name, whatever cell type synthesis gave them
+set registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cut [string first "\$_" $name]
+  if { $cut > 0 } {
+    dict lappend registers [string range $name 0 [expr { $cut - 1 }]] $inst
   }
-  return $inst
+}
+
+proc register { name } {
+  if { ![dict exists $::registers $name] || [llength [dict get $::registers $name]] != 1 } {
+    utl::error FLW 1402 "No single register $name in the routed block."
+  }
+  return [dict get $::registers $name]
 }
 
 proc pin_net { inst pin } {
@@ -51,13 +61,27 @@ for { set bit 0 } { $bit < 8 } { incr bit } {
   lappend perr [pin_net [register "u_grade.rec_m_perr\\\[$bit\\\]"] Q]
 }
 for { set bit 0 } { $bit < 32 } { incr bit } {
-  lappend limits [pin_net [register "u_grade.u_thresholds.dout1_q\\\[$bit\\\]"] Q]
+  lappend limits [pin_net [register "u_grade.u_thresholds.dout1\\\[$bit\\\]"] Q]
 }
 set matched [pin_net [register u_grade.rec_m_matched] Q]
-set grade_low [register "u_grade.out_grade\\\[0\\\]"]
-set grade_high [register "u_grade.out_grade\\\[1\\\]"]
+set grade_low [register "u_grade.cls_grade\\\[0\\\]"]
+set grade_high [register "u_grade.cls_grade\\\[1\\\]"]
 set d_low [pin_net $grade_low D]
 set d_high [pin_net $grade_high D]
+
+# The clock trunks' rule off for the global route, as in the ECO stage
+set ruled {}
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    lappend ruled [$net getName] [[$net getNonDefaultRule] getName]
+    $net setNonDefaultRule NULL
+  }
+}
+set handle [open $::env(GRADE_ECO_OUT).ruled w]
+foreach {name rule} $ruled {
+  puts $handle "$name $rule"
+}
+close $handle
 
 global_route -start_incremental
 
@@ -146,34 +170,37 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   dict set rows [$box yMin] [list $row [$box yMax] {} {}]
 }
-set row_bottoms [lsort -integer [dict keys $rows]]
+set filler_masters {}
+set filler_spans {}
+set tie_spans {}
+foreach master $fill_masters {
+  dict set filler_masters $master 1
+}
 foreach inst [$block getInsts] {
-  if { $inst in $new_insts } {
+  set master [[$inst getMaster] getName]
+  set filler [dict exists $filler_masters $master]
+  if { !$filler && $master ne "${prefix}conb_1" } {
     continue
   }
   set box [$inst getBBox]
-  set filler [expr { [[$inst getMaster] getName] in $fill_masters }]
-  foreach bottom $row_bottoms {
-    if { $bottom >= [$box yMax] } {
-      break
-    }
-    lassign [dict get $rows $bottom] row top fillers others
-    if { $top <= [$box yMin] } {
-      continue
-    }
-    if { $filler } {
-      lappend fillers [list [$box xMin] [$box xMax] $inst]
-    } else {
-      lappend others [list [$box xMin] [$box xMax] [[$inst getMaster] getName]]
-    }
-    dict set rows $bottom [list $row $top $fillers $others]
+  if { $filler } {
+    dict lappend filler_spans [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  } else {
+    dict lappend tie_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+dict for {bottom spans} $filler_spans {
+  if { [dict exists $rows $bottom] } {
+    lassign [dict get $rows $bottom] row top
+    set ties [expr { [dict exists $tie_spans $bottom] ? [dict get $tie_spans $bottom] : {} }]
+    dict set rows $bottom [list $row $top $spans $ties]
   }
 }
 
 # Free runs of each row: filler spans merged, cut at every other cell
 set free {}
 dict for {bottom entry} $rows {
-  lassign $entry row top fillers others
+  lassign $entry row top fillers ties
   set runs {}
   foreach span [lsort -integer -index 0 $fillers] {
     lassign $span left right
@@ -188,12 +215,10 @@ dict for {bottom entry} $rows {
   set kept {}
   foreach run $runs {
     lassign $run left right
-    foreach other $others {
-      lassign $other x0 x1 name
-      if { $name eq "${prefix}conb_1" } {
-        if { $x1 == $left } { incr left $site }
-        if { $x0 == $right } { incr right -$site }
-      }
+    foreach tie $ties {
+      lassign $tie x0 x1
+      if { $x1 == $left } { incr left $site }
+      if { $x0 == $right } { incr right -$site }
     }
     if { $right > $left } {
       lappend kept [list $left $right]
@@ -271,7 +296,7 @@ foreach inst $new_insts {
     utl::error FLW 1407 "No free run for [$inst getName]."
   }
   lassign $best cost bottom x
-  lassign [dict get $rows $bottom] row top fillers others
+  lassign [dict get $rows $bottom] row top fillers ties
   $inst setOrient [$row getOrient]
   $inst setLocation $x $bottom
   $inst setPlacementStatus PLACED
@@ -298,7 +323,7 @@ foreach inst $new_insts {
       lappend kept $span
     }
   }
-  dict set rows $bottom [list $row $top $kept $others]
+  dict set rows $bottom [list $row $top $kept $ties]
 }
 utl::info FLW 1408 "Grade ECO cells placed [join $distances { }] um from their targets, $removed filler cells removed."
 

@@ -6,8 +6,6 @@ import argparse
 import re
 import sys
 
-import odb
-
 # Port edges of the floorplan
 EDGES = {
     'west': ['smp_data[*]', 'smp_valid', 'wr_inhibit'],
@@ -32,6 +30,9 @@ class Macro:
         self.size = None
         self.origin = (0.0, 0.0)
         self.foreign = None
+        self.macro_class = None
+        self.sites = []
+        self.symmetry = None
         self.pins = {}
 
 
@@ -43,6 +44,7 @@ class Pin:
         self.gate_area = []
         self.diff_area = []
         self.shapes = []
+        self.ports = []
 
 
 def statements(path):
@@ -108,13 +110,18 @@ def parse(path):
             if keyword == 'CLASS':
                 if words[1:] != ['BLOCK']:
                     raise LefError(f'line {line}: macro class is {" ".join(words[1:])}, not BLOCK')
+                macro.macro_class = words[1:]
             elif keyword == 'FOREIGN':
                 macro.foreign = words[1:]
             elif keyword == 'ORIGIN' and len(words) == 3:
                 macro.origin = (float(words[1]), float(words[2]))
             elif keyword == 'SIZE' and len(words) == 4 and words[2] == 'BY':
                 macro.size = (float(words[1]), float(words[3]))
-            elif keyword in ('SYMMETRY', 'SITE', 'PROPERTY'):
+            elif keyword == 'SITE':
+                macro.sites.append(words[1:])
+            elif keyword == 'SYMMETRY':
+                macro.symmetry = words[1:]
+            elif keyword == 'PROPERTY':
                 pass
             elif keyword == 'PIN' and len(words) == 2:
                 if words[1] in macro.pins:
@@ -135,7 +142,9 @@ def parse(path):
             elif keyword == 'RECT' and len(words) == 5:
                 if layer is None:
                     raise LefError(f'line {line}: RECT of pin {pin.name} has no layer')
-                pin.shapes.append((layer, tuple(float(word) for word in words[1:])))
+                shape = (layer, tuple(float(word) for word in words[1:]))
+                pin.shapes.append(shape)
+                pin.ports[-1].append(shape)
             else:
                 raise LefError(f'line {line}: cannot read "{" ".join(words)}" in a port of pin {pin.name}')
         else:
@@ -152,6 +161,7 @@ def parse(path):
             elif words == ['PORT']:
                 section = 'port'
                 layer = None
+                pin.ports.append([])
             elif words == ['END', pin.name]:
                 pin = None
             else:
@@ -211,6 +221,10 @@ def main():
     parser.add_argument('--outline', nargs=2, type=float, required=True, metavar=('WIDTH', 'HEIGHT'),
                         help='fixed outline in um')
     options = parser.parse_args()
+
+    # odb exists only under openroad -python. It is imported here, so that
+    # receipt_release.py can use the LEF parser from plain python3.
+    import odb
 
     failures = []
 

@@ -40,6 +40,20 @@ def lef_edge(text, pin, edge):
     return ''.join(lines)
 
 
+def lef_move(text, pin, dx, dy):
+    """Shift the first shape of one pin."""
+    lines = text.splitlines(keepends=True)
+    start, end = pin_span(lines, pin)
+    for number in range(start, end):
+        match = re.match(r'(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)', lines[number], re.S)
+        if match:
+            x0, y0, x1, y1 = (float(value) for value in match.group(2, 3, 4, 5))
+            box = (x0 + dx, y0 + dy, x1 + dx, y1 + dy)
+            lines[number] = match.group(1) + ' '.join(f'{value:.3f}' for value in box) + match.group(6)
+            return ''.join(lines)
+    raise SystemExit(f'pin {pin} has no RECT')
+
+
 def lef_drop(text, pin, keyword):
     """Remove one statement from a pin."""
     lines = text.splitlines(keepends=True)
@@ -74,7 +88,7 @@ def lib_shift(text, pin, timing_type, table, delta):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('kind', choices=['lef-edge', 'lef-drop', 'lef-size', 'lib-shift'])
+    parser.add_argument('kind', choices=['lef-edge', 'lef-move', 'lef-drop', 'lef-size', 'lib-shift'])
     parser.add_argument('source')
     parser.add_argument('target')
     parser.add_argument('settings', nargs='*')
@@ -84,6 +98,9 @@ def main():
         text = stream.read()
     if options.kind == 'lef-edge':
         text = lef_edge(text, *options.settings)
+    elif options.kind == 'lef-move':
+        pin, dx, dy = options.settings
+        text = lef_move(text, pin, float(dx), float(dy))
     elif options.kind == 'lef-drop':
         text = lef_drop(text, *options.settings)
     elif options.kind == 'lef-size':
