@@ -52,12 +52,14 @@ $(KLAYOUT_TECH): $(PLATFORM_LYT)
 	grep -q "met5.FILL : 59/28" $@.partial || { echo "layer map of $< not recognised"; exit 1; }
 	mv $@.partial $@
 
+# The input dates go first, so that a fresh checkout of unchanged scripts
+# does not remake the views and every stage behind them.
 $(SRAM_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef $(SRAM_KIT)/spice/%.spice $(FLOW_DIR)/scripts/sram_views.py \
-		$(FLOW_DIR)/scripts/sram_gate_area.py
+		$(FLOW_DIR)/scripts/sram_gate_area.py | input_dates
 	mkdir -p $(SRAM_VIEWS)
 	$(PYTHON) $(FLOW_DIR)/scripts/sram_views.py lef $< $@ $(word 2,$^)
 
-$(SRAM_VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(FLOW_DIR)/scripts/sram_views.py
+$(SRAM_VIEWS)/%_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib $(FLOW_DIR)/scripts/sram_views.py | input_dates
 	mkdir -p $(SRAM_VIEWS)
 	$(PYTHON) $(FLOW_DIR)/scripts/sram_views.py lib $< $@
 
