@@ -137,7 +137,7 @@ set pes_marg [equality pes_marg $perr 2]
 set pes_bad [equality pes_bad $perr 3]
 
 # The high bit: bad or unmatched
-set high [new_net eco_grade_high]
+set high [new_net eco_grade_d_high]
 new_cell eco_grade_high a221o_1 [list A1 [lindex $amp_bad 0] A2 [lindex $amp_bad 1] \
   B1 [lindex $pes_bad 0] B2 [lindex $pes_bad 1] C1 $d_high X $high]
 set iterm [$grade_high findITerm D]
@@ -145,12 +145,12 @@ $iterm disconnect
 $iterm connect $high
 
 # The low bit: marginal, unless bad, or unmatched
-set marginal [new_net eco_grade_marginal]
+set marginal [new_net eco_grade_marginal_any]
 new_cell eco_grade_marginal a221o_1 [list A1 [lindex $amp_marg 0] A2 [lindex $amp_marg 1] \
   B1 [lindex $pes_marg 0] B2 [lindex $pes_marg 1] C1 $d_low X $marginal]
-set not_bad [new_net eco_grade_not_bad]
+set not_bad [new_net eco_grade_keep_low]
 new_cell eco_grade_not_bad nand2_1 [list A $high B $matched Y $not_bad]
-set low [new_net eco_grade_low]
+set low [new_net eco_grade_d_low]
 new_cell eco_grade_low and2_1 [list A $marginal B $not_bad X $low]
 set iterm [$grade_low findITerm D]
 $iterm disconnect
