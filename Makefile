@@ -8,20 +8,22 @@ RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 
 # Checks that CI runs at every landing
 CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad \
-	spef-opens sram-gate-area
+	spef-opens sram-gate-area eco-model eco-bench
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
-	eco-src eco-model eco-function eco eco-views eco-signoff receipt-release receipt-release-bad \
+	eco-src eco-model eco-bench eco-function eco eco-views eco-signoff receipt-release receipt-release-bad \
 	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean \
 	sram-gate-area
 
-# CI runs the steps side by side on 12 threads of the CI machine's 15 cores:
-# function 8 and place 4. Once placement is done, its 4 go to early (2), the
-# floorplan checks (1) and the scan shifts (1). Model and the four-state runs
-# take seconds on one thread while synthesis, itself on one, starts.
+# CI runs the steps side by side on the CI machine's 15 cores: function 8,
+# place 4 and the ECO copy's bench 3. Once placement is done, its 4 go to
+# early (2), the floorplan checks (1) and the scan shifts (1). Model and the
+# four-state runs take seconds on one thread while synthesis, itself on one,
+# starts.
 CI_THREADS_function = 8
 CI_THREADS_place    = 4
 CI_THREADS_early    = 2
+CI_THREADS_eco-bench = 3
 
 # A step runs only if its normal prerequisites passed, and does not build them
 # again. Order-only ones merely go first: steps that share a thread, and both
@@ -32,6 +34,7 @@ ci-early ci-floorplan ci-placed-netlist: ci-place
 ci-floorplan-bad: ci-place | ci-floorplan
 ci-scan-shift: ci-place ci-placed-netlist
 ci-scan-shift-bad: ci-place ci-placed-netlist | ci-scan-shift
+ci-eco-bench: ci-eco-model
 
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS) placed-netlist)
 
@@ -178,6 +181,9 @@ eco-src:
 
 eco-model: eco-src
 	cd $(ECO_SRC) && python3 model/test_model.py
+
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/eco_bench -j $(NUM_CORES)
 
 eco-function: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function -j $(NUM_CORES)
