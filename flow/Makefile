@@ -187,8 +187,13 @@ grade_eco: sram_views
 	$(ORFS) FLOW_VARIANT=eco VERILOG_FILES="$(ECO_RTL)" $(GRADE_RESULTS)/1_synth.odb
 	$(GRADE) $(GRADE_RESULTS)/5_3_fillcell.odb
 	$(GRADE) $(GRADE_RESULTS)/5_4_eco.odb ECO_KEEP_CELLS=eco_grade_
+	$(GRADE) $(GRADE_RESULTS)/6_final.gds
+
+$(GRADE_RESULTS)/6_final.odb: $(GRADE_RESULTS)/5_4_eco.odb
 	cp $(BASE_RESULTS)/5_route.sdc $(GRADE_RESULTS)/5_route.sdc
 	$(ORFS) FLOW_VARIANT=eco do-finish
+
+$(GRADE_RESULTS)/6_final.gds: $(GRADE_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 $(GRADE_RESULTS)/5_3_edit.odb: $(BASE_RESULTS)/5_route.odb $(FLOW_DIR)/scripts/grade_eco.tcl $(FLOW_DIR)/scripts/pre_grt.tcl
