@@ -62,7 +62,7 @@ proc connections { block } {
 if { [info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne "" } {
   set kept 0
   foreach inst [$block getInsts] {
-    if { ![string match "$::env(ECO_KEEP_CELLS)*" [$inst getName]] } {
+    if { ![string match "$::env(ECO_KEEP_CELLS)*" [$inst getName]] && ![[$inst getMaster] isFiller] } {
       $inst setDoNotTouch 1
       incr kept
     }
