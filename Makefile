@@ -11,7 +11,7 @@ CI_STEPS = model function four-state four-state-bad place early floorplan floorp
 	spef-opens sram-gate-area eco-model eco-bench
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
-	eco-src eco-model eco-bench eco-function eco eco-views eco-signoff receipt-release receipt-release-bad \
+	eco-src eco-model eco-bench eco-function eco eco-views eco-signoff eco-check receipt-release receipt-release-bad \
 	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean \
 	sram-gate-area
 
@@ -197,10 +197,13 @@ eco-views:
 # The base block's build, the ECO, its views, the ECO's sign-off and the own
 # scripts on the ECO database
 eco-signoff:
-	@mkdir -p build/ci
 	$(MAKE) --no-print-directory finish views
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory eco-check
+
+eco-check:
+	@mkdir -p build/ci
 	@failed=0; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out build/signoff/porrima_svs_eco 2>&1 | tee build/ci/eco_signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
