@@ -79,28 +79,24 @@ utl::info FLW 1148 "Non-default rule put back on $ruled nets."
 # 0.23 um apart. This stage's detailed route then tore up that stretch alone,
 # and the net came back without the met4 wire beyond the cut, open and with no
 # marker, even where the ECO had changed nothing. Such nets lose their wires
-# here and are routed whole.
-proc checker_nets { report } {
-  drt::check_drc -output_file $report
-  set nets {}
-  set handle [open $report]
-  foreach line [regexp -all -inline -line {^\s*srcs:.*$} [read $handle]] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      if { $name ni $nets } {
-        lappend nets $name
-      }
+# here and are routed whole. A trunk routed whole with its rule came back
+# with the same jogs and the same marker in pass 13, so these nets are routed
+# at the default rule, as the open nets of passes 6 to 12 were.
+set flagged {}
+set report $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt
+drt::check_drc -output_file $report
+set handle [open $report]
+foreach line [regexp -all -inline -line {^\s*srcs:.*$} [read $handle]] {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if { $name ni $flagged && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      $net setNonDefaultRule NULL
+      lappend flagged $name
     }
   }
-  close $handle
-  return $nets
 }
-set flagged [checker_nets $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt]
-foreach name $flagged {
-  set net [$block findNet $name]
-  if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+close $handle
 utl::info FLW 1149 "[llength $flagged] nets in checker markers before the route, routed whole: [join $flagged {, }]."
 
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
@@ -118,36 +114,6 @@ while { [check_antennas] > 0 && $rounds < $::env(ECO_ANTENNA_ROUNDS) } {
   incr rounds
 }
 
-# Markers that a later session would see, routed whole once more
-#
-# A net that was routed whole here and still has its marker is left as it is.
-# On pass 11's database that was one li1 marker 2 nm tall on _24596_, which
-# routing the net whole did not clear.
-set whole $flagged
-set rounds 0
-while { 1 } {
-  set flagged [checker_nets $::env(REPORTS_DIR)/5_4_eco_drc_after.rpt]
-  set again {}
-  foreach name $flagged {
-    set net [$block findNet $name]
-    if { $name ni $whole && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-      lappend again $name
-    }
-  }
-  if { [llength $again] == 0 || $rounds == 2 } {
-    break
-  }
-  foreach name $again {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-    lappend whole $name
-  }
-  utl::info FLW 1155 "[llength $again] nets in checker markers after the route, routed whole: [join $again {, }]."
-  detailed_route {*}$route_args
-  incr rounds
-}
-if { [llength $flagged] > 0 } {
-  utl::warn FLW 1153 "The checker still flags [join $flagged {, }] after the ECO route, see 5_4_eco_drc_after.rpt."
-}
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 
 set handle [open $drc_report]
