@@ -502,6 +502,15 @@ at the met5 strap ends on the west and east edges, and those points are the
 sources of the IR analysis. Each SRAM is taken as 6 mW. The static drop limit
 is 3% on each rail.
 
+The block's VDD and VSS pins are therefore the 1.6 um squares at the strap
+ends and nothing else, because the sign-off analysis feeds a net at every
+shape of its pins. pdngen puts each whole strap into the pin as well, so the
+floorplan takes those boxes out again. Up to release 1.1 it did not, and the
+drop of 0.05% (0.93 mV) reported for release 1.1 had a supply along the whole
+of every strap. Fed at the ends only, met5 adds its own drop. Each strap
+carries about 1 mA and has about 49 ohm from end to end, which gives some
+6 mV with both ends fed. Pass 12 measured 6.18 mV (0.34%) on VDD.
+
 Scan
 ----
 

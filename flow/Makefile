@@ -107,7 +107,7 @@ ECO_DIR     = $(OBJECTS)/eco
 ECO_RESULT  = $(RESULTS)/5_4_eco.odb
 ECO_SCRIPTS = $(wildcard $(FLOW_DIR)/scripts/eco*.tcl)
 ECO_KEEP_CELLS ?=
-ECO_ENV     = ECO_WORK_DIR=$(ECO_DIR) ECO_SDC_DIR=$(ECO_SDC_DIR) ECO_RULED_NETS=$(ECO_DIR)/ruled_nets.txt \
+ECO_ENV     = ECO_WORK_DIR=$(ECO_DIR) ECO_SDC_DIR=$(ECO_SDC_DIR) \
 	ECO_KEEP_CELLS=$(ECO_KEEP_CELLS)
 # The slow corner's extraction of the routed result, the first of config.mk's
 # ECO_CORNERS, in which open nets are looked for
@@ -122,8 +122,7 @@ eco: sram_views input_dates
 
 $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk \
 		$(foreach m,$(ECO_MODES),$(ECO_SDC_DIR)/$(m).sdc)
-	rm -f $@ $(LOGS)/5_4_eco_route_*.log $(ECO_DIR)/*.changed $(ECO_DIR)/open_nets.txt $(ECO_DIR)/routed_open_*.odb \
-		$(ECO_DIR)/ruled_nets.txt
+	rm -f $@ $(LOGS)/5_4_eco_route_*.log $(ECO_DIR)/*.changed $(ECO_DIR)/open_nets.txt $(ECO_DIR)/routed_open_*.odb
 	mkdir -p $(ECO_DIR)
 	odb=$<; for mode in $(ECO_MODES); do \
 		$(call eco_step,5_4_eco_extract_$$mode,eco_extract.tcl,ECO_ODB=$$odb ECO_SPEF_DIR=$(ECO_DIR)/$$mode) \
@@ -202,7 +201,7 @@ $(GRADE_RESULTS)/5_3_edit.odb: $(BASE_RESULTS)/5_route.odb $(FLOW_DIR)/scripts/g
 
 $(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/5_3_edit.odb $(FLOW_DIR)/scripts/eco_route.tcl
 	rm -f $(LOGS)/5_4_eco_route_*.log
-	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$< ECO_OUT=$@ ECO_RULED_NETS=$<.ruled)
+	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$< ECO_OUT=$@)
 
 # Restart from a saved stage, for example: make -C flow do-3_3_place_gp
 do-%: sram_views

@@ -19,22 +19,14 @@ set dbu [$block getDbUnitsPerMicron]
 # The flow's own antenna rounds, in the detailed-route session, routed them
 # clean. Off the rule, such a net keeps its wide wires, which meet the default
 # width and spacing, and the incremental routers treat it like any other net.
-# eco_route.tcl puts the rule back on from the list.
-set ruled {}
+set ruled 0
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] ne "NULL" } {
-    lappend ruled [$net getName] [[$net getNonDefaultRule] getName]
     $net setNonDefaultRule NULL
+    incr ruled
   }
 }
-if { [llength $ruled] > 0 } {
-  set handle [open $::env(ECO_WORK_DIR)/ruled_nets.txt w]
-  foreach {name rule} $ruled {
-    puts $handle "$name $rule"
-  }
-  close $handle
-}
-utl::info FLW 1138 "Non-default rule taken off [expr { [llength $ruled] / 2 }] nets."
+utl::info FLW 1138 "Non-default rule taken off $ruled nets."
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 

@@ -50,27 +50,6 @@ if { [info exists ::env(ECO_OPEN_NETS)] && $::env(ECO_OPEN_NETS) ne "" } {
   utl::info FLW 1146 "[llength $reopened] open nets routed afresh: [join $reopened {, }]."
 }
 
-# The clock trunks' rule back on
-#
-# The repair sessions take it off for their global routes (eco.tcl), and the
-# trunks are routed here with it, as in the detailed-route stage.
-set rule_file [expr { [info exists ::env(ECO_RULED_NETS)] ? $::env(ECO_RULED_NETS) : "" }]
-set ruled 0
-if { $rule_file ne "" && [file exists $rule_file] } {
-  set handle [open $rule_file]
-  foreach {name rule_name} [read $handle] {
-    set net [$block findNet $name]
-    set rule [$block findNonDefaultRule $rule_name]
-    if { $net eq "NULL" || $rule eq "NULL" } {
-      utl::error FLW 1147 "Net $name or rule $rule_name of $rule_file is not in the database."
-    }
-    $net setNonDefaultRule $rule
-    incr ruled
-  }
-  close $handle
-}
-utl::info FLW 1148 "Non-default rule put back on $ruled nets."
-
 # Nets that the router's checker flags before any route
 #
 # The detailed-route stage leaves a few markers that only a fresh session
@@ -79,9 +58,10 @@ utl::info FLW 1148 "Non-default rule put back on $ruled nets."
 # 0.23 um apart. This stage's detailed route then tore up that stretch alone,
 # and the net came back without the met4 wire beyond the cut, open and with no
 # marker, even where the ECO had changed nothing. Such nets lose their wires
-# here and are routed whole. A trunk routed whole with its rule came back
-# with the same jogs and the same marker in pass 13, so these nets are routed
-# at the default rule, as the open nets of passes 6 to 12 were.
+# here and are routed whole, at the default rule like every trunk in this
+# stage, as the open nets of passes 6 to 12 were. In pass 13 the trunks had
+# their rule put back for this route, and sign-off found 14 met3 spacing
+# markers between trunks and the signal nets routed beside them.
 set flagged {}
 set report $::env(REPORTS_DIR)/5_4_eco_drc_before.rpt
 drt::check_drc -output_file $report
@@ -91,7 +71,6 @@ foreach line [regexp -all -inline -line {^\s*srcs:.*$} [read $handle]] {
     set net [$block findNet $name]
     if { $name ni $flagged && $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
-      $net setNonDefaultRule NULL
       lappend flagged $name
     }
   }

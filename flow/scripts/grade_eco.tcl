@@ -70,18 +70,11 @@ set d_low [pin_net $grade_low D]
 set d_high [pin_net $grade_high D]
 
 # The clock trunks' rule off for the global route, as in the ECO stage
-set ruled {}
 foreach net [$block getNets] {
   if { [$net getNonDefaultRule] ne "NULL" } {
-    lappend ruled [$net getName] [[$net getNonDefaultRule] getName]
     $net setNonDefaultRule NULL
   }
 }
-set handle [open $::env(GRADE_ECO_OUT).ruled w]
-foreach {name rule} $ruled {
-  puts $handle "$name $rule"
-}
-close $handle
 
 global_route -start_incremental
 
