@@ -68,15 +68,17 @@ clears them by tearing up that stretch alone, and the part of the net beyond
 the cut is lost when the net is written back. Putting the rule back on before
 the route did not help: the net came back open too.
 
-Fix (cb485b5). The ECO route first runs the checker on its input, takes the
-wires off every net in a marker and routes those nets whole, with the trunk
-rule put back on all 68 trunk nets. After the route it runs the checker
-again, and a net flagged there that was not yet routed whole is routed whole
-once more. On a copy of pass 11's repaired database this left no open net,
-and the trunk came back with exactly its original wire (328.59 um, 121 path
-points, the same rule segments). The li1 marker on _24596_ stays after the
-net is routed whole; it is reported (FLW-1153) and left to sign-off. The
-open-net finder on the extraction stays behind it as a guard.
+First fix (cb485b5). The ECO route first ran the checker on its input, took
+the wires off every net in a marker and routed those nets whole, with the
+trunk rule put back on all 68 trunk nets for the route. On a copy of pass
+11's repaired database this left no open net, and the trunk came back with
+exactly its original wire (328.59 um, 121 path points, the same rule
+segments). Pass 13 below showed that putting the rule back was wrong, and
+the final fix (588da6c) keeps the trunks without their rule through the
+route, as passes 6 to 12 did, and routes only the flagged nets whole. The
+li1 marker on _24596_ stays after the net is routed whole and is left to
+sign-off, whose routing check has never counted it. The open-net finder on
+the extraction stays behind the fix as a guard.
 
 Pass 12: supply pins, SRAM antenna area, final report
 -----------------------------------------------------
@@ -129,9 +131,32 @@ The drop is the hand estimate's size: about 1 mA on each strap, about
 49 ohm of met5 end to end, fed at both ends. It stays far inside the 3%
 limit.
 
-Pass 13: the fixed ECO stage
-----------------------------
+Pass 13: the trunk rule put back for the ECO route
+--------------------------------------------------
 
 Pass 12's build folder was copied into a fresh clone of cb485b5, so that
 only the ECO stage and what follows it ran again (``make signoff``; the flow
-reused synthesis to routing because their inputs had not changed).
+reused synthesis to routing because their inputs had not changed). The ECO
+route flagged _24596_ and clknet_1_0__leaf_clk_fab_int_t1_t3 before it
+started, routed them whole, and left no open net. But sign-off failed::
+
+    FAIL  drc          3 of 4 items passed
+            fail rule/m3.2: 11 of 'm3.2 : min. m3 spacing : 0.3um' at (1387.59, 1242.29) ...
+    FAIL  routing      5 of 6 items passed
+            fail rules/Metal_Spacing/met3: 14 ..., clk_fab_register_trunk5861_t1 and net3720 at 1300.460 1122.075 um ...
+    SIGNOFF FAIL porrima_svs (not signed off): 26 passed; failed: routing, drc
+
+Every marker lies between a trunk and a signal net beside it. We did not
+trace how the router placed those wires; the markers came with the rule
+restore, which passes 6 to 12 did not have, and sign-off passed routing and
+drc in all of those. A fresh check of the routed
+leaf also showed its own met3 marker at (722.1, 1345.9) um again, so routing
+a net whole with its rule does not clear such a marker either. The fix of
+588da6c drops the rule restore. The grade ECO was also tried on pass 13's
+database, to check the variant's stages.
+
+Pass 14: the ECO stage as fixed
+-------------------------------
+
+Pass 12's build folder was copied again into a fresh clone of 588da6c, and
+``make signoff`` ran the ECO stage and what follows it on 8 threads.

@@ -154,8 +154,14 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 utl::info FLW 1139 "Slew drivers upsized: [join $upsized {; }]."
 
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
+# With the block's cells held, repair_timing stopped on a hold endpoint at an
+# input port (RSZ-3009, pass 13's grade ECO), so a held block gets only the
+# electrical repair above. Sign-off judges its timing.
+set keep [expr { [info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne "" }]
+if { !$keep } {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
+}
 
 # Worst setup slack through a pin over all scenes
 proc setup_slack_at { pin } {
@@ -176,7 +182,7 @@ proc setup_slack_at { pin } {
 # about 1 ns at the slow corner.
 set count 0
 set skipped {}
-for { set round 0 } { $round < $::env(ECO_HOLD_ROUNDS) } { incr round } {
+for { set round 0 } { !$keep && $round < $::env(ECO_HOLD_ROUNDS) } { incr round } {
   set pins {}
   foreach scene [get_scenes] {
     foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max [expr { $hold_margin - 1e-4 }] \
