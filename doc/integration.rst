@@ -8,10 +8,13 @@ two host streams on the north edge, and clocks, resets and scan on the south
 edge. The behaviour at the ports is specified in the Porrima-SVS interface
 document, and the structure behind them in the Porrima-SVS plan.
 
-Every figure in these notes comes from run pass 10, one ``make signoff``
-from a fresh clone of commit 1f70c52, as recorded in the pass-9 and pass-10
-run record, and its views are release 1.1. In that run the sign-off command
-gave SIGNOFF PASS and every one of the block's own scripts passed.
+Release 1.2 is a functional ECO on release 1.1's routed block and keeps its
+outline, pins and clock tree. The last section says what the SoC does to take
+it. The figures of the other sections come from run pass 10, one ``make
+signoff`` from a fresh clone of commit 1f70c52, as recorded in the pass-9 and
+pass-10 run record, whose views are release 1.1, except where a section names
+another run. In pass 10 the sign-off command gave SIGNOFF PASS and every one
+of the block's own scripts passed.
 
 Views
 -----
@@ -137,9 +140,12 @@ y = 38.08 um, giving 67 VSS and 66 VDD straps. The LEF's VDD and VSS pins are
 the straps, each with a 1.6 um square at its west and east end.
 
 The SoC must connect every strap at both ends. Those ends are the sources of
-our IR analysis, which gave a static drop of 0.05% (0.93 mV) on each rail
-with the workload's activity and 6 mW for each SRAM. The drop limit of 3% per rail
-covers the SoC grid and the block together, because their drops add.
+our IR analysis. In release 1.1 they were not: the database's pins held every
+strap whole, so its figure of 0.05% (0.93 mV) had a supply along every strap
+and left out the drop along met5. From pass 12 on, the pins hold only the end
+squares, which the LEF always drew. Fed there, with the workload's activity
+and 6 mW for each SRAM, the static drop is @@IR@@. The drop limit of 3% per
+rail covers the SoC grid and the block together, because their drops add.
 
 Power from the workload is 121.3 mW in func_a. It is the sign-off command's
 figure, from the switching activity of the bench's sustained scan. The
@@ -382,3 +388,8 @@ What the views do not cover
   whose pins the SPEF names. LVS of the block was run on its GDS.
 - The internal clock crossings and the SRAM read timing, which were signed off
   in the block with the typical-only SRAM model.
+
+Taking release 1.2
+------------------
+
+@@TAKE12@@

@@ -217,3 +217,34 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0
      - 50.34% with fill and taps, 351,391 um2 of cells
      - pass9.rst
+   * - pass 11
+     - 88eb11d
+     - ``make signoff`` from a fresh clone on 7 threads (release 1.1 rebuilt): GDS, views; its sign-off step stopped
+     - +0.534 (ECO stage report, ss)
+     - 0.000
+     - \-
+     - 0
+     - one clock net open after the ECO route, routed again
+     - \-
+     - pass11.rst
+   * - pass 12
+     - 901ccab
+     - one ``make signoff`` from a fresh clone on 7 threads: strap-end supply pins, SRAM antenna area 0.222 um2; full sign-off (PASS), own scripts (8 of 8 pass)
+     - +0.597 (sign-off, ss)
+     - 0.000
+     - +0.042 (shift, ff)
+     - 0
+     - 0 router markers, drc 0
+     - 50.30% with fill and taps, 349,715 um2 of cells
+     - pass11.rst
+   * - pass 13
+     - cb485b5
+     - pass 12's build to routing, ``make signoff`` from the ECO stage on 7 threads, trunk rule put back for the ECO route; sign-off FAIL on routing and drc
+     - +0.604 (sign-off, ss)
+     - 0.000
+     - +0.051 (ff)
+     - 0
+     - 14 router markers, 11 m3.2 in drc
+     - 50.30%, 349,715 um2 of cells
+     - pass11.rst
+

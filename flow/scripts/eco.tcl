@@ -50,8 +50,14 @@ proc connections { block } {
 
 # A functional ECO on a signed-off block keeps the block's cells as they are:
 # with ECO_KEEP_CELLS set, only cells whose names start with it, and cells
-# that this repair adds, may change.
-if { [info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne "" } {
+# that this repair adds, may change. A buffer in front of a held cell's pin is
+# refused too, and both repair_design (RSZ-3006 on an SRAM input net) and
+# repair_timing (RSZ-3009 on an input port) stopped on that in the grade ECO
+# on pass 13's and pass 14's databases. A held block therefore gets no repair
+# here, only the timing and electrical reports that follow, and sign-off
+# judges the result.
+set keep [expr { [info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne "" }]
+if { $keep } {
   set kept 0
   foreach inst [$block getInsts] {
     if { ![string match "$::env(ECO_KEEP_CELLS)*" [$inst getName]] && ![[$inst getMaster] isFiller] } {
@@ -80,7 +86,7 @@ global_route -start_incremental
 # wire than the 27.6 fF that the macro model allows. A buffer just outside
 # the macro edge, beside the pin, takes the wire off the macro.
 set macro_pins {}
-foreach scene [get_scenes] {
+foreach scene [expr { $keep ? {} : [get_scenes] }] {
   foreach pin [eco_violators max_capacitance $scene] {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
     if { [[$iterm getInst] isBlock] && $iterm ni $macro_pins } {
@@ -108,7 +114,9 @@ foreach iterm $macro_pins {
 }
 utl::info FLW 1131 "$count SRAM outputs buffered at the pin."
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+if { !$keep } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+}
 
 # Drivers of pins still over the slew limit less the ECO margin, one buffer
 # size up a round
@@ -154,10 +162,6 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 utl::info FLW 1139 "Slew drivers upsized: [join $upsized {; }]."
 
-# With the block's cells held, repair_timing stopped on a hold endpoint at an
-# input port (RSZ-3009, pass 13's grade ECO), so a held block gets only the
-# electrical repair above. Sign-off judges its timing.
-set keep [expr { [info exists ::env(ECO_KEEP_CELLS)] && $::env(ECO_KEEP_CELLS) ne "" }]
 if { !$keep } {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_buffer_removal -verbose
