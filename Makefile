@@ -207,7 +207,7 @@ eco-check:
 	@failed=0; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record --out build/signoff/porrima_svs_eco 2>&1 | tee build/ci/eco_signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS) FLOW_VARIANT=eco \
+	$(MAKE) --no-print-directory own-checks RESULTS=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(ECO_VIEWS) FLOW_VARIANT=eco \
 		OWN_CHECKS="$(OWN_CHECKS) receipt-release receipt-release-bad" || failed=1; \
 	exit $$failed
 

@@ -144,7 +144,9 @@ our IR analysis. In release 1.1 they were not: the database's pins held every
 strap whole, so its figure of 0.05% (0.93 mV) had a supply along every strap
 and left out the drop along met5. From pass 12 on, the pins hold only the end
 squares, which the LEF always drew. Fed there, with the workload's activity
-and 6 mW for each SRAM, the static drop is @@IR@@. The drop limit of 3% per
+and 6 mW for each SRAM, the static drop is 0.34% (6.18 mV on VDD at
+u_grade.u_histogram.u_macro, 6.15 mV on VSS at u_map.u_bank0.u_macro) in
+pass 14 and in the ECO run of release 1.2. The drop limit of 3% per
 rail covers the SoC grid and the block together, because their drops add.
 
 Power from the workload is 121.3 mW in func_a. It is the sign-off command's
@@ -392,4 +394,20 @@ What the views do not cover
 Taking release 1.2
 ------------------
 
-@@TAKE12@@
+Release 1.2 changes only the grade rule, as a gate-level ECO on the routed
+block (runs/eco.rst). The SoC floorplan stays as it is: the outline and
+every pin with its shapes, supply pins included, are those of the base
+block, and its clock tree and the place of every one of its cells are
+unchanged. The release-to-release receipt
+check compared the ECO's LEF with the base block's, outline and every pin
+shape, and found them equal. The SoC takes, from ``build/flow/views_eco``:
+
+- the new Liberty models (nine files). @@ARCS@@
+- the new netlist, porrima_svs.v, which has 44 more cells inside u_grade,
+- the new SPEF of each corner, and
+- the new GDS for the merge.
+
+The LEF may be taken again or kept, since it is equal in outline and pins.
+The SoC SDCs are written again from the ECO database, and the closure SDCs
+are unchanged. Any flat SoC timing run must be repeated with the new netlist
+and SPEF.
