@@ -402,7 +402,9 @@ unchanged. The release-to-release receipt
 check compared the ECO's LEF with the base block's, outline and every pin
 shape, and found them equal. The SoC takes, from ``build/flow/views_eco``:
 
-- the new Liberty models (nine files). @@ARCS@@
+- the new Liberty models (nine files). Every arc is within 5 ps of the base
+  block's, except wr_inhibit's clock-to-output at the slow corner, which is
+  6.1 ps later in func_a and func_b, so that output must be timed again,
 - the new netlist, porrima_svs.v, which has 44 more cells inside u_grade,
 - the new SPEF of each corner, and
 - the new GDS for the merge.

@@ -160,3 +160,18 @@ Pass 14: the ECO stage as fixed
 
 Pass 12's build folder was copied again into a fresh clone of 588da6c, and
 ``make signoff`` ran the ECO stage and what follows it on 8 threads.
+
+The ECO route flagged _24596_ and clknet_1_0__leaf_clk_fab_int_t1_t3 before
+it started and routed both whole at the default rule, and the extraction
+found no open net. A fresh check of the result flagged only the li1 marker
+on _24596_. It exited 0 after 59 minutes: SIGNOFF PASS (28 checks, routing
+and drc among them) and 8 of 8 own scripts. Every figure equals pass 12's to
+the picosecond except what the ECO route moved: setup +0.597 ns (func_a
+ss), hold +0.042 ns (shift ff), IR 0.34% (6.18 mV), clock report 3.449 /
+3.474 / 2.963 ns and 0.490 ns on clk_core, 3.214 / 3.214 / 3.238 ns and
+0.529 ns on clk_fab, power 121.36 mW. The final report wrote no timing.
+
+Pass 14's clone took in two later changes to eco.tcl while and after its
+ECO stage ran (f421ae9, 4eb781e). Both act only for a block whose cells are
+held (ECO_KEEP_CELLS), which the base block's stage never is.
+

@@ -1,10 +1,69 @@
 Releases
 ========
 
-Release 1.1 (v1.1, signed off)
-------------------------------
+A copy of the repository may carry no tags, so each release is named by its
+commit.
 
-Release 1.1 is the commit tagged v1.1. Its RTL, constraints and flow equal
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Tag
+     - Signed off
+   * - 1.2
+     - bfb8e88
+     - v1.2
+     - no, one own script misses
+   * - 1.1
+     - b36c3fa
+     - v1.1
+     - yes
+   * - 1.0
+     - b7fee22
+     - v1.0
+     - no
+
+Release 1.2 (bfb8e88, not signed off)
+-------------------------------------
+
+Release 1.2 is the grade ECO on pass 14's routed database (runs/eco.rst), and
+its views are the ECO's, in build/flow/views_eco. Its base block is release
+1.1's design with the four fixes of runs/pass11.rst, signed off in pass 14.
+
+``signoff run signoff/porrima_svs_eco.toml --release -j 6 --out
+build/signoff/release_eco`` was run in the main checkout at 811021e, with
+``build`` linked to pass 14's build folder holding the ECO, from 19:11 to
+19:49 UTC (2,294 s), beside the ECO's own sign-off and scripts. It gave::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 412 s
+    PASS  drc          3 of 3 items passed, 1685 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 602 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS porrima_svs_eco: 32 passed; not applicable: rebuilt, levels
+
+Lock accepted the ECO's configuration, which includes the same locked limits
+file as the base block's. Record compared the ECO's figures with the rows
+porrima_svs_eco of runs/signoff.csv, which ``make eco-check`` wrote. Every
+other check passed as in that run. Its notes, as printed: lvs treats the
+SRAMs as black boxes; the router's checker skips some LEF58_ENCLOSURE rules;
+the IR analysis is static with ideal supplies on the 132 and 134 strap-end
+squares; equivalence compares with scan_en = 0 and leaves the eight scan_out
+ports out; and the two control mutants of release 1.1 survive on the patched
+copy too (runs/verification.rst). The commits after bfb8e88 change only
+records and documents.
+
+The sign-off command passed, but release 1.2 is not signed off, because one
+of the project's own scripts misses: the release-to-release receipt check
+finds wr_inhibit's clock-to-output at the slow corner 6.1 ps later than
+the base block's, against a tolerance of 5 ps (runs/eco.rst, signoff/pending).
+
+Release 1.1 (b36c3fa, v1.1, signed off)
+---------------------------------------
+
+Release 1.1 is commit b36c3fa, tagged v1.1. Its RTL, constraints and flow equal
 those of 1f70c52, from which pass 10 built the block by one ``make signoff``
 on a fresh clone with an empty build folder (runs/pass9.rst), and its views
 are pass 10's. In pass 10 the sign-off command gave SIGNOFF PASS and all
@@ -32,10 +91,10 @@ scan_en = 0, leaves the eight scan_out ports out, and rests 5 of 14,022
 compare points on 20,000 random cycles; and two control mutants survive
 (rtl/svs_grade.sv line 109 and rtl/svs_map.sv line 45, runs/verification.rst).
 
-Release 1.0 (v1.0, not signed off)
------------------------------------
+Release 1.0 (b7fee22, v1.0, not signed off)
+--------------------------------------------
 
-Release 1.0 is the commit tagged v1.0. Its RTL, constraints and flow equal
+Release 1.0 is commit b7fee22, tagged v1.0. Its RTL, constraints and flow equal
 those of 058e66a, from which pass 8 built the block by one ``make signoff``
 on a fresh clone (runs/pass7.rst), and its views are pass 8's.
 

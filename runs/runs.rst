@@ -247,4 +247,24 @@ the slow corner unless a row says otherwise.
      - 14 router markers, 11 m3.2 in drc
      - 50.30%, 349,715 um2 of cells
      - pass11.rst
+   * - pass 14
+     - 588da6c, 4eb781e
+     - pass 12's build to routing, ``make signoff`` from the ECO stage on 8 threads (59 min): full sign-off (PASS, 28), own scripts (8 of 8 pass)
+     - +0.597 (sign-off, ss)
+     - 0.000
+     - +0.042 (shift, ff)
+     - 0
+     - 0 router markers, drc 0, no open net
+     - 50.30% with fill and taps, 349,715 um2 of cells
+     - pass11.rst
+   * - grade ECO (release 1.2)
+     - 4eb781e, 811021e
+     - ``make eco eco-views`` (19.6 min on 6 threads) and ``make eco-check`` on pass 14's routed database: ECO sign-off (PASS, 30), own scripts
+     - +0.597 (sign-off, ss)
+     - 0.000
+     - +0.042 (shift, ff)
+     - 0
+     - 0 router markers, drc 0, no open net
+     - 50.31%, 350,096 um2 of cells, 44 cells added
+     - eco.rst
 
