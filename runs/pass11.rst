@@ -1,9 +1,9 @@
-Passes 11 to 13: release 1.1 rebuilt, supply pins, SRAM antenna area and the ECO route's open net
-===============================================================================================
+Passes 11 to 14: release 1.1 rebuilt, supply pins, SRAM antenna area and the ECO route's open net
+=================================================================================================
 
 Release 1.1 was taken apart again before the grade ECO, which starts from
 its routed database. Four things had to change in the base flow first, and
-the three passes below made and checked them. Every pass ran on 7 threads in
+the four passes below made and checked them. Every pass ran on 7 threads in
 a fresh clone with an empty HOME, beside other runs.
 
 Pass 11: release 1.1 rebuilt
