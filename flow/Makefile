@@ -200,14 +200,7 @@ $(GRADE_RESULTS)/5_3_edit.odb: $(BASE_RESULTS)/5_route.odb $(FLOW_DIR)/scripts/g
 	$(call eco_step,5_3_grade_edit,grade_eco.tcl,GRADE_ECO_ODB=$< GRADE_ECO_OUT=$@)
 
 # The route runs between guard strips beside the wires of the nets that set
-# the port arcs, with those nets and their neighbours held fixed
-# (grade_guard.py); strips and holds are taken away again before fill. A route
-# that ends with markers is run again once the held nets and strips at its
-# markers are freed, at most three times. On pass 15's database the first
-# route with held nets kept 11 markers from its 4th to its 28th iteration, so
-# a route stops after GRADE_ROUTE_ITERATIONS; the ECO routes without held nets
-# had cleared every marker by their 4th.
-GRADE_ROUTE_ITERATIONS = 20
+# the port arcs (grade_guard.py), which are taken away again before fill.
 $(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/5_3_edit.odb $(FLOW_DIR)/scripts/eco_route.tcl \
 		$(FLOW_DIR)/scripts/grade_guard.py $(FLOW_DIR)/scripts/grade_guard_check.tcl
 	rm -f $(LOGS)/5_4_eco_route_*.log $(GRADE_RESULTS)/5_3_guarded.odb $(GRADE_RESULTS)/5_3_routed.odb
@@ -224,16 +217,8 @@ $(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/5_3_edit.odb $(FLOW_DIR)/scr
 		grep -q 'strips taken away: 0,' $(REPORTS)/5_3_grade_guard_check_$$round.rpt && break; \
 		[ $$round -lt 3 ] || { echo "guard strips still in checker markers after three rounds"; exit 1; }; \
 	done
-	for round in 1 2 3; do \
-		$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$(GRADE_RESULTS)/5_3_guarded.odb \
-			ECO_OUT=$(GRADE_RESULTS)/5_3_routed.odb DETAILED_ROUTE_END_ITERATION=$(GRADE_ROUTE_ITERATIONS)) && break; \
-		cp $(LOGS)/5_3_grade_route.log $(LOGS)/5_3_grade_route_$$round.log; \
-		grep -q 'FLW-1141' $(LOGS)/5_3_grade_route.log && [ $$round -lt 3 ] || exit 1; \
-		$(OPENROAD) -python -no_splash -exit $(FLOW_DIR)/scripts/grade_guard.py release \
-			$(GRADE_RESULTS)/5_3_guarded.odb $(GRADE_RESULTS)/5_3_guarded.odb \
-			$(REPORTS)/5_3_grade_release_$$round.rpt $(REPORTS)/5_4_eco_drc.rpt \
-			2>&1 | tee $(LOGS)/5_3_grade_release_$$round.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
-	done
+	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$(GRADE_RESULTS)/5_3_guarded.odb \
+		ECO_OUT=$(GRADE_RESULTS)/5_3_routed.odb)
 	$(OPENROAD) -python -no_splash -exit $(FLOW_DIR)/scripts/grade_guard.py remove $(GRADE_RESULTS)/5_3_routed.odb \
 		$@ $(REPORTS)/5_3_grade_unguard.rpt 2>&1 | tee $(LOGS)/5_3_grade_unguard.log; \
 		test $${PIPESTATUS[0]} -eq 0

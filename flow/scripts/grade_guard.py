@@ -21,18 +21,11 @@ existing wire breaks a rule against them, and they leave 1 um around each pin
 of the nets to be routed free, so that every such pin stays reachable. Each
 obstruction carries the property grade_guard.
 
-'add' also holds nets fixed for the route: every port-arc net with a wire near
-the regions and every net with a wire within its guarded tracks is made a
-special net, whose wire the router keeps as a fixed shape, and carries the
-property grade_hold with a digest of its wire.
-
 'remove' takes every obstruction with that property away again and fails if the
-database holds any other obstruction, since the base block has none. It makes
-each held net regular again and fails if any held net's wire changed.
+database holds any other obstruction, since the base block has none.
 """
 
 import bisect
-import hashlib
 import re
 import sys
 
@@ -48,9 +41,6 @@ MARGIN = 10  # dbu added to every spacing
 WIDE_WIDTH = 3.0  # um; a shape this wide needs twice the spacing (sky130 met1 to met4)
 WIDE_SPACING = 2
 PROPERTY = "grade_guard"
-HOLD = "grade_hold"
-HOLD_DIGEST = "grade_hold_wire"
-HOLD_GUIDES = "grade_hold_guides"
 TILE = 20000  # dbu, bucket size of the shape index
 
 # Registers, latches and clock gates of sky130_fd_sc_hd end a port path
@@ -202,7 +192,12 @@ def add(block, tech, report):
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
             continue
-        if net.getWire() is None and net.getITermCount() + net.getBTermCount() >= 2:
+        if net.getITermCount() + net.getBTermCount() < 2:
+            continue
+        # A net that keeps its wire and gains a pin on a new cell is routed
+        # too, from its wire to that pin (grade_eco.tcl).
+        if net.getWire() is None or any(iterm.getInst().getName().startswith("eco_grade_")
+                                        for iterm in net.getITerms()):
             to_route.append(net)
     if not to_route:
         fail("no net is waiting for the route, so there is nothing to guard")
@@ -225,8 +220,6 @@ def add(block, tech, report):
 
     # Every existing shape on the guarded layers near the regions
     index = {name: Index() for name in GUARD_LAYERS}
-    owners = {name: Index() for name in GUARD_LAYERS}
-    owner_of = {}
     victims = []
     for net in block.getNets():
         wire = net.getWire()
@@ -235,8 +228,6 @@ def add(block, tech, report):
         for layer, rect in wire_boxes(wire):
             if layer in index and in_regions(bloat(rect, TILE), regions):
                 index[layer].add(rect)
-                owners[layer].add(rect)
-                owner_of.setdefault((layer, rect), set()).add(net.getName())
                 if net.getName() in guarded_names:
                     victims.append((net.getName(), layer, rect))
         for swire in net.getSWires():
@@ -343,220 +334,17 @@ def add(block, tech, report):
                 per_layer[layer_name] += 1
                 length += (p1 - p0) / dbu
 
-    # Nets held fixed for the route
-    #
-    # The guard strips keep new wires off the port-arc wires, but the router
-    # still tears up and reroutes existing nets that its new wires meet. In the
-    # second ECO route it moved two port-path nets and a neighbour of the
-    # scan_out[6] net, whose coupling to it fell by 1.4 fF. So every port-arc
-    # net with a wire near the regions, and every net with a wire on the same
-    # layer within the guarded tracks of such a wire, is made special for the
-    # route: the router then keeps its wire as a fixed shape and neither tears
-    # it up nor moves it. Each held net carries the property grade_hold and a
-    # digest of its wire, which 'remove' checks before it makes the net a
-    # regular one again.
-    held = set()
-    for name, layer_name, rect in victims:
-        layer = layers[layer_name]
-        horizontal = layer.getDirection() == "HORIZONTAL"
-        reach = TRACKS * layer.getPitch() + layer.getWidth() // 2
-        band = ((rect[0] - layer.getSpacing(), rect[1] - reach, rect[2] + layer.getSpacing(), rect[3] + reach)
-                if horizontal else
-                (rect[0] - reach, rect[1] - layer.getSpacing(), rect[2] + reach, rect[3] + layer.getSpacing()))
-        held.add(name)
-        for other in owners[layer_name].near(band):
-            held |= owner_of[(layer_name, other)]
-    held -= routing
-    patched = set()
-    for name in sorted(held):
-        net = block.findNet(name)
-        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
-            continue
-        if has_patches(net):
-            patched.add(name)
-            continue
-        if len(net.getSWires()) != 0:
-            fail(f"{name} already has special wires")
-        odb.dbBoolProperty_create(net, HOLD, True)
-        odb.dbStringProperty_create(net, HOLD_DIGEST, wire_digest(net))
-        odb.dbStringProperty_create(net, HOLD_GUIDES, stash_guides(net))
-        copy_to_special(net)
-        net.setSpecial()
-    held -= patched
-    held_ports = len(held & guarded_names)
-
     lines = [
         f"nets to route: {len(to_route)} in {len(regions)} regions",
         f"port-path nets: {len(ports)}, clock nets: {len(clocks)}, guarded: {len(guarded_names)}",
         f"guarded wire shapes near the regions: {len(victims)} on {len(guarded_nets)} nets",
         f"obstructions laid: {laid} ({', '.join(f'{k} {v}' for k, v in per_layer.items())}), {length:.1f} um of track",
-        f"nets held fixed: {len(held)} ({held_ports} port-arc nets, {len(held) - held_ports} neighbours)",
-        f"not held, since their wires carry patch rectangles that the copy cannot read: {len(patched)}",
         "guarded nets: " + " ".join(sorted(guarded_nets)),
-        "held nets: " + " ".join(sorted(held)),
     ]
     return lines, laid
 
 
-def has_patches(net):
-    """Whether the net's wire holds patch rectangles (RECT in its DEF).
-
-    OpenDB's Python binding cannot read their coordinates, so the special
-    copy would lack them: such a net is not held."""
-    decoder = odb.dbWireDecoder()
-    decoder.begin(net.getWire())
-    while True:
-        code = decoder.next()
-        if code == odb.dbWireDecoder.END_DECODE:
-            return False
-        if code == odb.dbWireDecoder.RECT:
-            return True
-
-
-def copy_to_special(net):
-    """Gives the net a special wire with the shapes of its wire.
-
-    The router reads only the special wires of a special net, so a held net
-    keeps its place in the route through this copy; its own wire stays as it
-    is and is not read."""
-    swire = odb.dbSWire_create(net, "ROUTED")
-    itr = odb.dbWirePathItr()
-    itr.begin(net.getWire())
-    path = odb.dbWirePath()
-    while itr.getNextPath(path):
-        shape = odb.dbWirePathShape()
-        while itr.getNextShape(shape):
-            item = shape.shape
-            if item.isVia():
-                via = item.getTechVia() if item.getTechVia() is not None else item.getVia()
-                extent = via.getBBox()
-                odb.dbSBox_create(swire, via, item.xMin() - extent.xMin(), item.yMin() - extent.yMin(), "NONE")
-            else:
-                # The router reads a special box as a segment along its
-                # longer side, as wide as the shorter one, and extends it by
-                # half that width at both ends. The copy is drawn that much
-                # shorter, with its direction given, so that the router sees
-                # the wire's own rectangle.
-                x0, y0, x1, y1 = item.xMin(), item.yMin(), item.xMax(), item.yMax()
-                if x1 - x0 >= y1 - y0:
-                    half = (y1 - y0) // 2
-                    x0, x1 = x0 + half, x1 - half
-                    direction = odb.dbSBox.HORIZONTAL
-                else:
-                    half = (x1 - x0) // 2
-                    y0, y1 = y0 + half, y1 - half
-                    direction = odb.dbSBox.VERTICAL
-                odb.dbSBox_create(swire, shape.layer, x0, y0, x1, y1, "NONE", direction)
-
-
-def stash_guides(net):
-    """Takes the net's route guides away and returns them as text.
-
-    The router reads the guides of a special net too, and stops when they
-    reach no pin of it (DRT-0218), so a held net keeps its guides in the
-    property grade_hold_guides until 'remove' puts them back."""
-    text = []
-    for guide in list(net.getGuides()):
-        box = guide.getBox()
-        via = guide.getViaLayer()
-        text.append(" ".join(str(item) for item in (
-            guide.getLayer().getName(), via.getName() if via is not None else "-",
-            box.xMin(), box.yMin(), box.xMax(), box.yMax(),
-            int(guide.isCongested()), int(guide.isJumper()), int(guide.isConnectedToTerm()))))
-        odb.dbGuide_destroy(guide)
-    return ";".join(text)
-
-
-def restore_guides(net, text):
-    tech = net.getBlock().getDb().getTech()
-    for record in filter(None, text.split(";")):
-        layer, via, x0, y0, x1, y1, congested, jumper, to_term = record.split()
-        guide = odb.dbGuide_create(net, tech.findLayer(layer), tech.findLayer(via) if via != "-" else None,
-                                   odb.Rect(int(x0), int(y0), int(x1), int(y1)), congested == "1")
-        guide.setIsJumper(jumper == "1")
-        guide.setIsConnectedToTerm(to_term == "1")
-
-
-def wire_digest(net):
-    shapes = sorted(wire_boxes(net.getWire())) if net.getWire() is not None else []
-    return hashlib.sha1(repr(shapes).encode()).hexdigest()
-
-
-def release(block):
-    """Makes the held nets regular again; names those whose wire changed."""
-    released, changed = 0, []
-    for net in block.getNets():
-        if odb.dbBoolProperty_find(net, HOLD) is None:
-            continue
-        digest = odb.dbStringProperty_find(net, HOLD_DIGEST)
-        if digest is None or digest.getValue() != wire_digest(net):
-            changed.append(net.getName())
-        release_net(net)
-        released += 1
-    return released, changed
-
-
-def release_net(net):
-    """Makes one held net regular again, with its guides back."""
-    digest = odb.dbStringProperty_find(net, HOLD_DIGEST)
-    for swire in list(net.getSWires()):
-        odb.dbSWire_destroy(swire)
-    net.clearSpecial()
-    guides = odb.dbStringProperty_find(net, HOLD_GUIDES)
-    if guides is None:
-        fail(f"held net {net.getName()} has lost its stored guides")
-    restore_guides(net, guides.getValue())
-    odb.dbProperty_destroy(guides)
-    odb.dbProperty_destroy(odb.dbBoolProperty_find(net, HOLD))
-    if digest is not None:
-        odb.dbProperty_destroy(digest)
-
-
-def release_in_markers(block, report_path):
-    """Makes the held nets that a route's markers name regular again.
-
-    With its held nets fixed, the router cannot always clear every marker
-    (in the third attempt on pass 15's database it kept 11 through its
-    iterations). Each held net that a marker of the route's report names is
-    made regular again, and each guard strip within 1 um of a marker is taken
-    away, so that the next route may move them."""
-    dbu = block.getDbUnitsPerMicron()
-    try:
-        text = open(report_path).read()
-    except OSError as error:
-        fail(f"cannot read the route's markers: {error}")
-    records = re.findall(r"violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - "
-                         r"\(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)", text)
-    markers = len(re.findall(r"violation type:", text))
-    if markers == 0 or len(records) != markers:
-        fail(f"read {len(records)} of {markers} markers in {report_path}")
-    released = []
-    boxes = []
-    for srcs, x0, y0, x1, y1, layer in records:
-        boxes.append((layer, bloat((round(float(x0) * dbu), round(float(y0) * dbu),
-                                    round(float(x1) * dbu), round(float(y1) * dbu)), dbu)))
-        for name in re.findall(r"net:(\S+)", srcs):
-            net = block.findNet(name)
-            if net is None:
-                net = block.findNet(name.replace("\\", ""))
-            if net is not None and odb.dbBoolProperty_find(net, HOLD) is not None:
-                release_net(net)
-                released.append(net.getName())
-    removed = 0
-    for obstruction in list(block.getObstructions()):
-        box = obstruction.getBBox()
-        rect = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
-        if any(layer == box.getTechLayer().getName() and overlaps(rect, marker) for layer, marker in boxes):
-            odb.dbObstruction_destroy(obstruction)
-            removed += 1
-    return [f"route markers: {markers}", f"held nets made regular again: {len(released)} {' '.join(released)}",
-            f"strips taken away: {removed}"], len(released) + removed
-
-
 def remove(block):
-    released, changed = release(block)
-    if changed:
-        fail(f"{len(changed)} held nets changed their wires: {' '.join(sorted(changed)[:20])}")
     removed = 0
     for obstruction in list(block.getObstructions()):
         prop = odb.dbBoolProperty_find(obstruction, PROPERTY)
@@ -566,14 +354,13 @@ def remove(block):
         removed += 1
     if len(block.getObstructions()) != 0:
         fail("obstructions remain after removal")
-    return [f"obstructions removed: {removed}", f"held nets made regular again, wires unchanged: {released}"], removed
+    return [f"obstructions removed: {removed}"], removed
 
 
 def main():
-    if len(sys.argv) not in (5, 6) or sys.argv[1] not in ("add", "remove", "release") \
-            or (len(sys.argv) == 6) != (sys.argv[1] == "release"):
-        fail("usage: grade_guard.py add|remove IN.odb OUT.odb REPORT, or release IN.odb OUT.odb REPORT MARKERS")
-    action, source, target, report_path = sys.argv[1:5]
+    if len(sys.argv) != 5 or sys.argv[1] not in ("add", "remove"):
+        fail("usage: grade_guard.py add|remove IN.odb OUT.odb REPORT")
+    action, source, target, report_path = sys.argv[1:]
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
     block = db.getChip().getBlock()
@@ -581,17 +368,13 @@ def main():
         lines, count = add(block, db.getTech(), report_path)
         if count == 0:
             fail("no obstruction was laid")
-    elif action == "release":
-        lines, count = release_in_markers(block, sys.argv[5])
-        if count == 0:
-            fail("no held net and no strip lies at the route's markers, so another route would not differ")
     else:
         lines, count = remove(block)
         if count == 0:
             fail("no guard obstruction was found to remove")
     with open(report_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for line in lines[:6]:
+    for line in lines[:4]:
         print(f"grade_guard: {line}")
     odb.write_db(db, target)
 

@@ -45,7 +45,6 @@ set text [read $handle]
 close $handle
 set boxes {}
 set other 0
-set released {}
 # One pattern for the record, and a second for its fields: with the fields
 # captured in the first, Tcl's regexp matched only some of the records.
 foreach record [regexp -all -inline \
@@ -59,35 +58,6 @@ foreach record [regexp -all -inline \
       [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]]
   } else {
     incr other
-    # A net that grade_guard.py holds fixed cannot be torn up by the route,
-    # so one in a marker between existing shapes is made regular again and
-    # left to eco_route.tcl, which routes such nets whole.
-    foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
-      set net [$block findNet $name]
-      if { $net ne "NULL" && $name ni $released && [odb::dbBoolProperty_find $net grade_hold] ne "NULL" } {
-        foreach swire [$net getSWires] {
-          odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
-        # The guides that grade_guard.py stashed go back on the net
-        set stash [odb::dbStringProperty_find $net grade_hold_guides]
-        foreach record [split [$stash getValue] ";"] {
-          if { $record eq "" } {
-            continue
-          }
-          lassign $record layer via x0 y0 x1 y1 congested jumper to_term
-          set tech [[ord::get_db] getTech]
-          set guide [odb::dbGuide_create $net [$tech findLayer $layer] \
-            [expr { $via eq "-" ? "NULL" : [$tech findLayer $via] }] [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-          $guide setIsJumper $jumper
-          $guide setIsConnectedToTerm $to_term
-        }
-        odb::dbProperty_destroy $stash
-        odb::dbProperty_destroy [odb::dbBoolProperty_find $net grade_hold]
-        odb::dbProperty_destroy [odb::dbStringProperty_find $net grade_hold_wire]
-        lappend released $name
-      }
-    }
   }
 }
 set markers [regexp -all -line {^\s*violation type:} $text]
@@ -115,7 +85,6 @@ set kept [llength [guard_strips $block]]
 set handle [open $::env(GUARD_REPORT) w]
 puts $handle "strips: $laid, markers naming a strip: [llength $boxes], strips taken away: $removed, kept: $kept"
 puts $handle "markers naming no strip: $other"
-puts $handle "held nets made regular again for those markers: [llength $released] [join $released { }]"
 close $handle
-utl::info FLW 1254 "Guard check: $laid strips, [llength $boxes] markers name a strip, $other do not; $removed strips taken away, $kept kept; [llength $released] held nets made regular again."
+utl::info FLW 1254 "Guard check: $laid strips, [llength $boxes] markers name a strip, $other do not; $removed strips taken away, $kept kept."
 write_db $::env(GUARD_OUT)
