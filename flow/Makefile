@@ -199,29 +199,9 @@ $(GRADE_RESULTS)/5_3_edit.odb: $(BASE_RESULTS)/5_route.odb $(FLOW_DIR)/scripts/g
 	mkdir -p $(GRADE_RESULTS)
 	$(call eco_step,5_3_grade_edit,grade_eco.tcl,GRADE_ECO_ODB=$< GRADE_ECO_OUT=$@)
 
-# The route runs between guard strips beside the wires of the nets that set
-# the port arcs (grade_guard.py), which are taken away again before fill.
-$(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/5_3_edit.odb $(FLOW_DIR)/scripts/eco_route.tcl \
-		$(FLOW_DIR)/scripts/grade_guard.py $(FLOW_DIR)/scripts/grade_guard_check.tcl
-	rm -f $(LOGS)/5_4_eco_route_*.log $(GRADE_RESULTS)/5_3_guarded.odb $(GRADE_RESULTS)/5_3_routed.odb
-	mkdir -p $(LOGS) $(REPORTS)
-	$(OPENROAD) -python -no_splash -exit $(FLOW_DIR)/scripts/grade_guard.py add $< \
-		$(GRADE_RESULTS)/5_3_guarded.odb $(REPORTS)/5_3_grade_guard.rpt 2>&1 | tee $(LOGS)/5_3_grade_guard.log; \
-		test $${PIPESTATUS[0]} -eq 0
-	for round in 1 2 3; do \
-		env GUARD_ODB=$(GRADE_RESULTS)/5_3_guarded.odb GUARD_OUT=$(GRADE_RESULTS)/5_3_guarded.odb \
-			GUARD_REPORT=$(REPORTS)/5_3_grade_guard_check_$$round.rpt NUM_CORES=$(NUM_CORES) \
-			$(OPENROAD) -no_splash -exit $(FLOW_DIR)/scripts/grade_guard_check.tcl \
-			> $(LOGS)/5_3_grade_guard_check_$$round.log 2>&1 || { tail -5 $(LOGS)/5_3_grade_guard_check_$$round.log; exit 1; }; \
-		grep FLW-1254 $(LOGS)/5_3_grade_guard_check_$$round.log; \
-		grep -q 'strips taken away: 0,' $(REPORTS)/5_3_grade_guard_check_$$round.rpt && break; \
-		[ $$round -lt 3 ] || { echo "guard strips still in checker markers after three rounds"; exit 1; }; \
-	done
-	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$(GRADE_RESULTS)/5_3_guarded.odb \
-		ECO_OUT=$(GRADE_RESULTS)/5_3_routed.odb)
-	$(OPENROAD) -python -no_splash -exit $(FLOW_DIR)/scripts/grade_guard.py remove $(GRADE_RESULTS)/5_3_routed.odb \
-		$@ $(REPORTS)/5_3_grade_unguard.rpt 2>&1 | tee $(LOGS)/5_3_grade_unguard.log; \
-		test $${PIPESTATUS[0]} -eq 0
+$(GRADE_RESULTS)/5_3_fillcell.odb: $(GRADE_RESULTS)/5_3_edit.odb $(FLOW_DIR)/scripts/eco_route.tcl
+	rm -f $(LOGS)/5_4_eco_route_*.log
+	$(call eco_step,5_3_grade_route,eco_route.tcl,ECO_ODB=$< ECO_OUT=$@)
 
 # Restart from a saved stage, for example: make -C flow do-3_3_place_gp
 do-%: sram_views

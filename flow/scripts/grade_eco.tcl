@@ -320,42 +320,13 @@ foreach inst $new_insts {
 }
 utl::info FLW 1408 "Grade ECO cells placed [join $distances { }] um from their targets, $removed filler cells removed."
 
-# Old wires off the nets that lost a pin, then global routes for the touched
-# nets
-#
-# The two old D nets no longer reach their register, so their wires go. The
-# 49 nets that only gain a pin on a new cell (the amin, perr and limit bits
-# and rec_m_matched) keep their wires, and the router adds the branch to the
-# new pin. In the second ECO route, with those wires torn up and routed
-# again, u_grade.thresholds[6] left its place beside the scan_out[6] net (1.4
-# fF less coupling), and the limit bits thresholds[18] and [8] and the amin
-# bit rec_m_amin[1] theirs beside the scan_in[6] input net (1.1 fF less in
-# all), which moved those ports' arcs by more than the release tolerance.
-#
-# The incremental global route destroys the wire of every net whose pins
-# changed, so the kept wires are detached from their nets for it and attached
-# again after it.
-set detached {}
+# Old wires off the touched nets, then global routes for them
 foreach net $touched {
-  if { [$net getWire] eq "NULL" } {
-    continue
-  }
-  if { $net eq $d_low || $net eq $d_high } {
+  if { [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
-  } else {
-    set wire [$net getWire]
-    $wire detach
-    lappend detached $net $wire
   }
 }
 global_route -end_incremental
-foreach { net wire } $detached {
-  if { [$net getWire] ne "NULL" } {
-    utl::error FLW 1409 "[$net getName] has a wire again after the global route."
-  }
-  $wire attach $net
-}
-utl::info FLW 1410 "[expr { [llength $detached] / 2 }] touched nets keep their wires."
 
 set handle [open $::env(GRADE_ECO_OUT).nets w]
 puts $handle [join [lsort [lmap net $touched { $net getName }]] "\n"]
