@@ -136,17 +136,17 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The database's VDD and VSS pins held every met5 strap over its whole length as well as its end squares, so the IR analysis had a supply along every strap and the 0.05% of release 1.1 left out the met5 drop.
      - serious
      - The floorplan keeps only the end squares in the pins (post_pdn.tcl); the plan and the integration notes give the new figure.
-     - pass 12 and pass 14 sign-off, ir fed over 132 and 134 end squares: 0.34% (6.2 mV) against 3%, pass
+     - pass 12, pass 14 and pass 15 sign-off, ir fed over 132 and 134 end squares: 0.34% (6.2 mV) against 3%, pass
    * - R3-2
      - The SRAM LEF copies gave every input ANTENNAGATEAREA 0.06 with no source.
      - minor
      - The gate area each input reaches in the kit's SPICE netlist, traced by sram_gate_area.py; the smallest, 0.222 um2, on every input.
-     - tests/sram_gate_area in CI (kit netlists and six spoiled copies), pass 12 and pass 14 sign-off antenna: pass
+     - tests/sram_gate_area in CI (kit netlists and six spoiled copies), pass 12, pass 14 and pass 15 sign-off antenna: pass
    * - R3-3
      - The ECO route left one clock net open in every run since pass 6, and routing it afresh moved clk_fab's latest sink.
      - serious
      - The ECO route routes the nets that a fresh router check flags, whole and at the default rule, before anything else.
-     - pass 14, no open net in the ECO stage's extraction; clock report on the routed SPEF
+     - pass 14 and pass 15, no open net in the ECO stage's extraction; clock report on the routed SPEF
    * - R3-4
      - The README and the release record named releases by tags, which a copy of the repository does not carry.
      - minor
@@ -156,4 +156,4 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The stock final report read ff hold at +0.005 ns against sign-off's +0.051 ns.
      - minor
      - The final report no longer times the block; the ECO stage's report, one session a mode, is the flow's last timing.
-     - pass 12 and pass 14: no timing report in 6_final
+     - pass 12, pass 14 and pass 15: no timing report in 6_final

@@ -208,8 +208,178 @@ path was made absolute (bfb8e88) and all ten ran again. Nine passed:
      - **fail**: LEF equal (146 pins, outline), every arc within 5 ps except wr_inhibit's clock-to-output at the slow corner, +6.12 ps in func_a and +6.13 ps in func_b
 
 The wr_inhibit output net is not among the nets that the ECO rerouted, and
-the clock tree did not change, so the move comes from the wires that the
-route moved nearby. It was not traced further. It stands in signoff/pending
-as the project's own row, and release 1.2 is not signed off while it does.
-The largest capacitance change is 0.5 fF on scan_out[2], equal to the
-tolerance.
+the clock tree did not change. The move stands in signoff/pending as the
+project's own row, and release 1.2 is not signed off while it does. The
+largest capacitance change is 0.5 fF on scan_out[2], equal to the tolerance.
+The cause was traced after the release, and three more attempts followed
+(next section).
+
+The receipt miss after release 1.2: cause and attempts
+-------------------------------------------------------
+
+Four attempts have been made on the release-to-release receipt, and none met
+it. The flow at the head of the repository is release 1.2's again (ab97e72,
+whose flow, RTL, patch and configurations equal bfb8e88's), and the three
+later attempts stay in its history. Passes 15 and 16 (runs/pass15.rst) each
+built the base block again from an empty build folder on 7 threads. Attempt 2
+ran on pass 15's build, attempts 3 and 4 on pass 16's, and release 1.2's own
+flow ran on both once more (passes 16 and 17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Commit
+     - What it changed
+     - Receipt against the base block
+   * - 1, release 1.2, on pass 14's database
+     - bfb8e88
+     - the plain ECO route
+     - 2 arcs over: wr_inhibit clock-to-output at slow +6.12 ps (func_a), +6.13 ps (func_b)
+   * - 1 again, on pass 16's base
+     - ab97e72
+     - none: release 1.2's flow
+     - the same 2 arcs over, to the digit: +6.12 ps and +6.13 ps
+   * - 2, guard strips (pass 15)
+     - a3db529
+     - obstructions on the tracks beside the wires of the port-arc and clock nets near the nets to route, taken away before fill
+     - 8 arcs over: scan_out[6] capacitance -0.70 fF at slow in all three modes and -0.60 fF at typ in all three; scan_in[6] shift setup at slow -6.37 ps, hold +6.35 ps; wr_inhibit now +3.73 ps
+   * - 3, held nets (main checkout)
+     - 95b834e
+     - the port-arc nets and their neighbours held as special nets for the route
+     - none: the router kept 11 to 13 markers and then aborted
+   * - 4, kept wires (main checkout)
+     - 898a5b3
+     - the 49 nets that only gain a pin keep their wires
+     - none: the router left the 49 new pins unwired, which sign-off's routing check found
+
+Attempt 1: the cause
+~~~~~~~~~~~~~~~~~~~~
+
+Read with OpenSTA from pass 14's base and ECO parasitics: the new net
+eco_grade_pes_bad_half1 ran 12.9 um of met1 two tracks from sync_wr_inhibit,
+the output net of u_sync.wr_inhibit$_DFFE_PN1P_, at y = 958.97 um from x =
+807 to 836 um. That flop is an sdfstp_1 which at the slow corner drives 51
+fF with a 0.73 ns slew, where each fF costs it about 10 ps, and the 0.66 fF of
+coupling made its clock-to-output 4.8 ps slower. sync_wr_inhibit's own wire
+did not change.
+
+Attempt 2: guard strips
+~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/scripts/grade_guard.py (at a3db529) walked from every port to the first
+register or macro and from the last one to every port, which found 1,574
+port-path nets, and added the 1,738 clock nets. Within 10 um of the pins of
+each of the 95 nets to route, it laid 11,999 obstructions (81.9 mm of track)
+on the three tracks each side of the wires of 274 of those nets, on met1 to
+met4, each clear of every existing shape by twice the spacing. Two rounds of
+the router's checker (grade_guard_check.tcl) took away 88 strips that met
+patch rectangles the script does not read. The route then ended with 0
+markers, the strips went before fill, and wr_inhibit's arc moved only +3.73
+ps.
+
+But the strips also kept the rerouted patch nets away from the port nets
+that they had run beside in the base block. In the slow extraction,
+u_grade.thresholds[6] had given the scan_out[6] net 1.78 fF of coupling and
+now gave 0.35 fF, and net106, the scan_in[6] input net, lost 1.06 fF in all,
+to the limit bits u_grade.thresholds[18] (0.75 fF) and [8] (0.29 fF), to the
+amin bit u_grade.rec_m_amin[1] (0.22 fF) and to others. That moved
+scan_out[6]'s capacitance by -0.70 fF, and scan_in[6]'s shift setup and hold
+at slow by about 6.4 ps. The router also rerouted 30 nets that the patch does not
+touch: _24596_, which every ECO route routes whole, and 29 that it moved
+aside, two port-path scan-enable nets (net5264, net5268) among them.
+
+Pass 15 ran this attempt as one ``make eco-signoff`` (runs/pass15.rst). A first
+version of the script, whose walk back from the outputs stopped at the nets
+that the walk from the inputs had found, left sync_wr_inhibit unguarded; its
+run, which moved wr_inhibit's arc by +20.71 ps, is not counted.
+
+Attempt 3: held nets
+~~~~~~~~~~~~~~~~~~~~
+
+To keep existing wires where they were, the port-arc nets with wires near the
+regions and every net with a wire on their guarded tracks, 2,506 nets in all
+(230 port-arc nets and 2,276 neighbours), were made special nets for the
+route, so that the router would take their wires as fixed shapes. 268 more
+were left regular, since their wires hold patch rectangles that OpenDB's
+Python binding cannot read. Three things were learnt on the way, each with a
+run of the router's checker on the ECO's database:
+
+- the router reads no regular wire of a special net, so each held net got a
+  copy of its wire as special wire, and a test wire across a held net was
+  reported as a short only with the copy in place;
+- the router reads a special box as a segment along its longer side and
+  extends it by half its width at both ends, which gave 1,735 false spacing
+  markers until the copy was drawn shorter and given its direction; then
+  only the marker on _24596_ that every database carries was left;
+- the router reads the guides of a special net too and stops on them
+  (DRT-0218), so the guides were stashed in a property and put back after.
+
+The route then kept 11 markers from its 4th iteration to its 28th, when it
+was stopped. Its markers were shorts on met1 between the pin access of patch
+nets and held nets (u_grade.load_low_stage[2], net5598, net5608, net3888,
+u_cmd.unmatched_count[8], u_cmd.record_count[0]). A second run, with the
+route ended after 20 iterations so that the held nets at its markers could be
+freed for another, ended with 13 markers and aborted while writing the access
+points back (dbITerm::setAccessPoint, in
+drt::io::Writer::updateDbAccessPoints). No routed database came of it.
+
+Attempt 4: kept wires
+~~~~~~~~~~~~~~~~~~~~~
+
+The cause of attempt 2's misses is that the 49 nets which only gain a pin (the
+16 amin and perr bits, the 32 limit bits and rec_m_matched) lose their wires
+and are routed again. In attempt 4 they kept them. The incremental global
+route destroys the wire of every net whose pins changed, so the wires were
+detached from their nets over it and attached again after it, and all 49 came
+through whole. The detailed router then took those nets as routed: it
+finished with 0 markers and drew nothing to the 49 new pins. The flow's
+open-net check (flow/scripts/spef_opens.py) found 0 of 39,843 nets open,
+because the extraction lists no pin that no wire reaches in the net's *CONN
+section. That is a weakness of the check, listed in the README. The run was
+stopped before the views. A later ``make eco-signoff`` in the same build
+folder, at ab97e72, took this database up as its own (next section), and the
+sign-off command's routing check failed it: "49 of 40099 signal nets open:
+u_grade.rec_m_perr[6] (eco_grade_pes_marg_xnor6/A on li1 at 829.278 896.425
+um does not reach u_grade._1178_/A), ..." That run was stopped, and no figure
+of it is used.
+
+A stale stage after a revert
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+flow/scripts/input_dates.py gives every input whose content equals the
+manifest of the last complete build that build's date, so that a fresh
+checkout reuses the stages it can. After attempts 2 and 4 had rebuilt the
+ECO's stages from changed scripts, the revert to release 1.2's scripts made
+their content equal the manifest again, their dates went back to before the
+ECO's databases, and make took those databases as up to date: ``make
+eco-signoff`` at ab97e72 reused attempt 4's route in the main checkout and
+attempt 2's in pass 15's clone. Both runs were stopped, the ECO variant's
+folders were deleted, and they ran again. The README lists this as open.
+
+Release 1.2's flow on a new base build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In pass 16 the main checkout ran ``make eco eco-views NUM_CORES=7`` at
+ab97e72, after the ECO variant's folders had been deleted, on its own build of
+the base block (from an empty folder at a3db529, whose base flow equals
+ab97e72's). The route ended with 0 markers, and the release-to-release
+receipt, run on its views against the base block's (flow/scripts/receipt_release.py
+with the Makefile's tolerances), gave release 1.2's result to the digit:
+wr_inhibit's clock-to-output at slow +6.12 ps in func_a and +6.13 ps in
+func_b, and 0.50 fF on scan_out[2], equal to the tolerance. In the slow
+extraction, sync_wr_inhibit again gained 0.66 fF of coupling to the new net
+at eco_grade_high's B2 pin (eco_grade_pes_bad_half1). So the miss does not
+come from pass 14's database: release 1.2's flow gives it from an empty
+build folder too.
+
+What would be needed
+~~~~~~~~~~~~~~~~~~~~
+
+The receipt asks that no arc move more than 5 ps and no capacitance more than
+0.5 fF, while the ECO reroutes 51 nets beside the port paths of the grade
+unit, and wr_inhibit's output net, driven by a weak flop, gains about 10 ps a
+fF. A route that adds only the branch from a kept wire to a new pin, with the
+new nets kept off the port-path wires, would meet it, and neither the router
+nor the flow's scripts can do that now. Short of it, the SoC times the block
+again with 1.2's models, as doc/integration.rst (Taking release 1.2) says.

@@ -60,6 +60,18 @@ of the project's own scripts misses: the release-to-release receipt check
 finds wr_inhibit's clock-to-output at the slow corner 6.1 ps later than
 the base block's, against a tolerance of 5 ps (runs/eco.rst, signoff/pending).
 
+After release 1.2
+~~~~~~~~~~~~~~~~~
+
+No release followed 1.2. The receipt miss was traced and three more attempts
+were made on it (runs/eco.rst, The receipt miss after release 1.2); none met
+it, so release 1.2 and its views stay as recorded above, not signed off. The
+flow at the head of the repository is release 1.2's (ab97e72 equals bfb8e88
+in flow, RTL, patch and configurations). Passes 15 to 17 (runs/pass15.rst)
+built that flow's base block again, signed it off (``make signoff``, SIGNOFF
+PASS, 29 checks, and 8 of 8 own scripts), and ran ``make eco-signoff`` as
+one target; no ``--release`` run was made on them.
+
 Release 1.1 (b36c3fa, v1.1, signed off)
 ---------------------------------------
 

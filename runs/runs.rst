@@ -267,4 +267,33 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0, no open net
      - 50.31%, 350,096 um2 of cells, 44 cells added
      - eco.rst
-
+   * - pass 15
+     - a3db529
+     - one ``make eco-signoff`` from a fresh clone on 7 threads (2 h 48 min), guard strips (attempt 2): ECO sign-off (PASS, 31), own scripts 9 of 10, receipt 8 arcs over; then ``make signoff`` of the base block in the same clone (PASS, 29; own scripts 8 of 8; IR 0.343%)
+     - +0.597 (base), +0.596 (ECO)
+     - 0.000
+     - +0.042 (shift, ff)
+     - 0
+     - 0 router markers, drc 0, no open net
+     - 3.4972e+05 um2 of cells (base), 44 cells added
+     - pass15.rst
+   * - pass 16
+     - a3db529, ab97e72
+     - main checkout, base from an empty folder on 7 threads; attempts 3 and 4 (no routed database); release 1.2's ECO again with ``make eco eco-views``: receipt 2 arcs over, as release 1.2
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 router markers in the ECO route
+     - 44 cells added
+     - pass15.rst
+   * - pass 17
+     - ab97e72
+     - ``make eco-signoff`` in pass 15's clone, base up to date, release 1.2's ECO: not ended when recorded
+     - \-
+     - 0.000
+     - \-
+     - 0
+     - \-
+     - 44 cells added
+     - pass15.rst
