@@ -223,7 +223,8 @@ whose flow, RTL, patch and configurations equal bfb8e88's), and the three
 later attempts stay in its history. Passes 15 and 16 (runs/pass15.rst) each
 built the base block again from an empty build folder on 7 threads. Attempt 2
 ran on pass 15's build, attempts 3 and 4 on pass 16's, and release 1.2's own
-flow ran on both once more (passes 16 and 17).
+flow ran on both once more (passes 16 and 17), with the same receipt as
+release 1.2 to the digit.
 
 .. list-table::
    :header-rows: 1

@@ -98,4 +98,20 @@ eco-signoff NUM_CORES=7`` ran again from 01:42 UTC with an empty HOME. The
 base block was up to date, apart from its GDS merge and views, which ran
 again.
 
-Not ended when this record was written.
+It ended at 02:57:31 UTC (1 h 15 min) with exit status 2:
+
+- ``signoff run signoff/porrima_svs_eco.toml -j 7 --record --out
+  build/signoff/porrima_svs_eco``: **SIGNOFF PASS porrima_svs_eco: 31
+  passed**; frozen 6 of 6 with 0 changes; goals: cells_added 44, removed 0,
+  resized 0, moved 0, nets_rerouted 119 (at most 130); routing: 0 of 40,099
+  signal nets open, 0 shorts, 0 violations.
+- Its figures equal release 1.2's rows of runs/signoff.csv in every digit
+  (setup +0.59679 ns, hold +0.042097 ns, power 121.37 mW, wire length
+  1.9578e+06 um), so the record file did not change. Worst paths: func_a
+  setup +0.597 ns at ss, func_b +3.722 ns, shift +6.997 ns; hold +0.047 ns
+  (func_a, func_b, ff) and +0.042 ns (shift, ff), as in runs/eco.rst. Static
+  drop 0.343% (6.18 mV) on VDD and 0.342% (6.15 mV) on VSS.
+- Own scripts: 9 of 10 passed. Clock report: clk_core 3.449 / 3.475 / 2.964
+  ns with 0.491 ns skew, clk_fab 3.214 / 3.214 / 3.238 ns with 0.529 ns skew.
+  **The release-to-release receipt failed** on wr_inhibit's clock-to-output
+  at slow: +6.12 ps (func_a) and +6.13 ps (func_b), as in release 1.2.

@@ -289,11 +289,11 @@ the slow corner unless a row says otherwise.
      - pass15.rst
    * - pass 17
      - ab97e72
-     - ``make eco-signoff`` in pass 15's clone, base up to date, release 1.2's ECO: not ended when recorded
-     - \-
+     - ``make eco-signoff`` in pass 15's clone, base up to date, release 1.2's ECO (1 h 15 min): ECO sign-off (PASS, 31), own scripts 9 of 10, receipt 2 arcs over as release 1.2
+     - +0.597 (sign-off, ss)
      - 0.000
-     - \-
+     - +0.042 (shift, ff)
      - 0
-     - \-
+     - 0 router markers, drc 0, no open net
      - 44 cells added
      - pass15.rst
