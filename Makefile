@@ -8,22 +8,18 @@ RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 
 # Checks that CI runs at every landing
 CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad \
-	spef-opens sram-gate-area eco-model eco-bench
+	spef-opens sram-gate-area
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
-	eco-src eco-model eco-bench eco-function eco eco-views eco-signoff eco-check receipt-release receipt-release-bad \
-	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean \
-	sram-gate-area
+	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean
 
-# CI runs the steps side by side on the CI machine's 15 cores: function 8,
-# place 4 and the ECO copy's bench 3. Once placement is done, its 4 go to
-# early (2), the floorplan checks (1) and the scan shifts (1). Model and the
-# four-state runs take seconds on one thread while synthesis, itself on one,
-# starts.
-CI_THREADS_function = 8
+# CI runs the steps side by side on the CI machine's 15 cores: function 11
+# and place 4. Once placement is done, its 4 go to early (2), the floorplan
+# checks (1) and the scan shifts (1). Model and the four-state runs take
+# seconds on one thread while synthesis, itself on one, starts.
+CI_THREADS_function = 11
 CI_THREADS_place    = 4
 CI_THREADS_early    = 2
-CI_THREADS_eco-bench = 3
 
 # A step runs only if its normal prerequisites passed, and does not build them
 # again. Order-only ones merely go first: steps that share a thread, and both
@@ -34,7 +30,6 @@ ci-early ci-floorplan ci-placed-netlist: ci-place
 ci-floorplan-bad: ci-place | ci-floorplan
 ci-scan-shift: ci-place ci-placed-netlist
 ci-scan-shift-bad: ci-place ci-placed-netlist | ci-scan-shift
-ci-eco-bench: ci-eco-model
 
 CI_TARGETS = $(addprefix ci-,$(CI_STEPS) placed-netlist)
 
@@ -158,65 +153,6 @@ signoff:
 	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
-
-# Release 1.2: the grade ECO on the base block's routed database
-#
-# build/eco/src is a copy of the design with the patch of eco/ applied and the
-# test cases written again by its model. build/eco/design.json points the
-# sign-off command's function checks at that copy.
-ECO_CONFIG  := signoff/porrima_svs_eco.toml
-ECO_SRC      = build/eco/src
-ECO_RESULTS  = build/flow/results/sky130hd/porrima_svs/eco
-ECO_VIEWS    = build/flow/views_eco
-ECO_PATCH    = eco/grade_limits.patch
-BASE_VIEWS   = build/flow/views
-
-eco-src:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl model tb doc design.json $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	cd $(ECO_SRC) && python3 model/make_cases.py > ../cases.log
-	python3 eco/design_json.py $(ECO_SRC) > build/eco/design.json
-
-eco-model: eco-src
-	cd $(ECO_SRC) && python3 model/test_model.py
-
-eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff/eco_bench -j $(NUM_CORES)
-
-eco-function: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco_function -j $(NUM_CORES)
-
-eco: eco-src
-	$(FLOW) grade_eco ECO_RTL="$(abspath $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))"
-
-eco-views:
-	$(FLOW) views VIEW_ODB=$(abspath $(ECO_RESULTS))/6_final.odb VIEWS=$(abspath $(ECO_VIEWS))
-
-# The base block's build, the ECO, its views, the ECO's sign-off and the own
-# scripts on the ECO database
-eco-signoff:
-	$(MAKE) --no-print-directory finish views
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory eco-views
-	$(MAKE) --no-print-directory eco-check
-
-eco-check:
-	@mkdir -p build/ci
-	@failed=0; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record --out build/signoff/porrima_svs_eco 2>&1 | tee build/ci/eco_signoff.log; \
-	test $${PIPESTATUS[0]} -eq 0 || failed=1; \
-	$(MAKE) --no-print-directory own-checks RESULTS=$(abspath $(ECO_RESULTS)) VIEWS_DIR=$(ECO_VIEWS) FLOW_VARIANT=eco \
-		OWN_CHECKS="$(OWN_CHECKS) receipt-release receipt-release-bad" || failed=1; \
-	exit $$failed
-
-# The ECO's views against the base block's: outline and pins equal, Liberty arcs within tolerance
-receipt-release:
-	$(FLOW) receipt_release VIEWS=$(abspath $(ECO_VIEWS)) RELEASE_OLD_VIEWS=$(abspath $(BASE_VIEWS)) FLOW_VARIANT=eco
-
-receipt-release-bad:
-	$(FLOW) receipt_release_bad VIEWS=$(abspath $(ECO_VIEWS)) FLOW_VARIANT=eco
 
 own-checks:
 	@passed=0; failed=0; \

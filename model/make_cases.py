@@ -651,8 +651,115 @@ def drop_count(sync_len):
     return scenario
 
 
+# amplitude steering for the limit case
+
+def burst_amplitude(stored, mark, burst, offset):
+    base = mark + model.BURST_FIRST + burst * model.BURST_LENGTH
+    x = stored[base - 1:base + model.BURST_LENGTH + 1] - offset
+    y = x[:-2] + 2 * x[1:-1] + x[2:]
+    return model.cordic_magnitude(*model.quadrature(y))
+
+
+def steer_burst(stored, mark, burst, target, offset, rng):
+    """Nudges the samples of one written burst until its amplitude equals the target.
+
+    Only samples 1 to 30 of the burst move, because the filter carries its first
+    and last sample into the neighbouring bursts. A step of one code moves the
+    amplitude by about 0.2."""
+    base = mark + model.BURST_FIRST + burst * model.BURST_LENGTH
+    error = abs(target - burst_amplitude(stored, mark, burst, offset))
+    for _ in range(4000):
+        if error == 0:
+            return True
+        position = base + rng.between(1, model.BURST_LENGTH - 2)
+        step = rng.choice((-1, 1))
+        if not -32 <= stored[position] + step <= 31:
+            continue
+        stored[position] += step
+        trial = abs(target - burst_amplitude(stored, mark, burst, offset))
+        if trial <= error:
+            error = trial
+        else:
+            stored[position] -= step
+    return False
+
+
+def limit_amplitudes(amin, perr, rng):
+    """Four burst amplitudes with the given minimum and position error, in a random arrangement."""
+    low = rng.below(4)
+    partner = low ^ 1
+    others = [burst for burst in range(4) if burst not in (low, partner)]
+    lift = rng.between(1, 3)
+    amplitudes = [0] * 4
+    amplitudes[low] = amin
+    if rng.below(2):
+        amplitudes[partner] = amin + perr
+        amplitudes[others[0]] = amplitudes[others[1]] = amin + lift
+    else:
+        amplitudes[partner] = amin + min(perr, lift)
+        amplitudes[others[0]] = amin + lift
+        amplitudes[others[1]] = amin + lift + perr
+        if rng.below(2):
+            amplitudes[others[0]], amplitudes[others[1]] = amplitudes[others[1]], amplitudes[others[0]]
+    return tuple(amplitudes)
+
+
+def grade_limits(sync_len):
+    scenario = Scenario("grade_limits", sync_len)
+    rng = Xorshift(137)
+    setup, settings = registers(sync_len, WEDGE_WORDS=40, MAP_BASE=0, ZONE_SHIFT=0, REASSIGN_LEN=1)
+    word = model.thresholds_word
+
+    # Zones 1 to 4 each put one limit in reach, with wedges one below, at and one above it, and
+    # zones 5 to 7 hold limits of 0 and 255. The samples carry amplitudes of at most 156, so
+    # perr never reaches a position limit of 255.
+    plan = [
+        (word(amp_bad=30, amp_marg=60, pes_marg=20, pes_bad=40), [(29, 2), (30, 2), (31, 2)]),
+        (word(amp_bad=20, amp_marg=45, pes_marg=20, pes_bad=40), [(44, 3), (45, 3), (46, 3)]),
+        (word(amp_bad=20, amp_marg=30, pes_marg=12, pes_bad=40), [(50, 11), (50, 12), (50, 13)]),
+        (word(amp_bad=20, amp_marg=30, pes_marg=12, pes_bad=24), [(50, 23), (50, 24), (50, 25)]),
+        (word(amp_bad=0, amp_marg=0, pes_marg=255, pes_bad=255), [(0, 5), (1, 5), (5, 130)]),
+        (word(amp_bad=0, amp_marg=0, pes_marg=0, pes_bad=255), [(40, 0), (40, 1)]),
+        (word(amp_bad=0, amp_marg=0, pes_marg=0, pes_bad=0), [(40, 0), (40, 1)]),
+    ]
+    zones = [STANDARD] * 16
+    wedges = []
+    wanted = []
+    for zone, (thresholds, points) in enumerate(plan, start=1):
+        zones[zone] = thresholds
+        for index, (amin, perr) in enumerate(points):
+            amplitudes = limit_amplitudes(amin, perr, rng)
+            bursts = tuple(round(amplitude / 4.65) for amplitude in amplitudes)
+            wedges.append(Wedge(zone, 40 * zone + index, bursts, jitter=rng.between(-4, 4)))
+            wanted.append(amplitudes)
+
+    # write, then steer every burst onto its amplitude
+    writer = model.WaveformWriter(PATTERN, sync_len, offset=settings["OFFSET"],
+                                  mark_amplitude=MARK_AMPLITUDE, noise_seed=1371)
+    words, marks_written = writer.write_scan(wedges, settings["WEDGE_WORDS"])
+    stored = model.unpack_words(words)
+    for mark, amplitudes in zip(marks_written, wanted):
+        for burst, target in enumerate(amplitudes):
+            if not steer_burst(stored, mark, burst, target, settings["OFFSET"], rng):
+                raise AssertionError("grade_limits: burst %d at %d not steered to %d" % (burst, mark, target))
+    words = model.pack_words(stored)
+    records = model.decode_scan(words, settings, PATTERN, sync_len)
+    model.check_written(wedges, marks_written, records, "grade_limits")
+    for record, amplitudes in zip(records, wanted):
+        if record.amplitudes != amplitudes:
+            raise AssertionError("grade_limits: wedge %d decoded as %s, written as %s"
+                                 % (record.sector, record.amplitudes, amplitudes))
+
+    wedge_end = 4 + len(wedges) * settings["WEDGE_WORDS"]
+    phase0 = setup + [table(zones), model.start()]
+    scenario.add(Segment(phase0, words, settle(phase0, 0, reset=True), wedge_end))
+
+    scenario.final_packets = [model.map_dump(0, 8), model.hist_dump(), model.status()]
+    return scenario
+
+
 CASES = [workload, post_reset, mux, fab_reset_scan_b, table_rewrite, errors, errors_lists, backpressure,
-         marks, pattern_change, pattern_load, drop_count]
+         marks, pattern_change, pattern_load, drop_count, grade_limits]
 
 
 def main():

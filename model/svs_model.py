@@ -107,9 +107,10 @@ def grade_of(amplitudes, thresholds):
     a, b, c, d = amplitudes
     amin = min(amplitudes)
     perr = max(abs(a - b), abs(c - d))
-    if amin < amp_bad or perr > pes_bad:
+    # A wedge at a limit takes the worse grade. Release 1.1 passed it.
+    if amin <= amp_bad or perr >= pes_bad:
         return 2
-    if amin < amp_marg or perr > pes_marg:
+    if amin <= amp_marg or perr >= pes_marg:
         return 1
     return 0
 

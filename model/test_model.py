@@ -54,6 +54,51 @@ def test_burst_example():
     assert all(44 <= amplitude <= 48 for amplitude in records[0].amplitudes)
 
 
+def test_grade_at_limits():
+    rows = [
+        # AMP_BAD, AMP_MARG, PES_MARG, PES_BAD, amin, perr, grade
+        (20, 36, 12, 24, 19, 0, 2),
+        (20, 36, 12, 24, 20, 0, 2),
+        (20, 36, 12, 24, 21, 0, 1),
+        (20, 36, 12, 24, 35, 0, 1),
+        (20, 36, 12, 24, 36, 0, 1),
+        (20, 36, 12, 24, 37, 0, 0),
+        (20, 36, 12, 24, 50, 11, 0),
+        (20, 36, 12, 24, 50, 12, 1),
+        (20, 36, 12, 24, 50, 13, 1),
+        (20, 36, 12, 24, 50, 23, 1),
+        (20, 36, 12, 24, 50, 24, 2),
+        (20, 36, 12, 24, 50, 25, 2),
+
+        # limits of 0
+        (0, 0, 255, 255, 0, 7, 2),
+        (0, 0, 255, 255, 1, 7, 0),
+        (0, 10, 255, 255, 0, 0, 2),
+        (0, 0, 0, 255, 40, 0, 1),
+        (0, 0, 0, 255, 40, 1, 1),
+        (0, 0, 0, 0, 40, 0, 2),
+
+        # limits of 255
+        (255, 255, 255, 255, 254, 0, 2),
+        (255, 255, 255, 255, 255, 0, 2),
+        (0, 255, 255, 255, 254, 0, 1),
+        (0, 255, 255, 255, 255, 0, 1),
+        (0, 0, 254, 255, 1, 254, 1),
+        (0, 0, 255, 255, 1, 254, 0),
+        (0, 0, 254, 254, 1, 254, 2),
+
+        # perr = 255 needs a burst at 0, which AMP_BAD grades bad at any value
+        (0, 0, 255, 255, 0, 255, 2),
+    ]
+    for amp_bad, amp_marg, pes_marg, pes_bad, amin, perr, grade in rows:
+        thresholds = model.thresholds_word(amp_bad, amp_marg, pes_marg, pes_bad)
+        level = min(255, amin + 2)
+        for amplitudes in ((amin, amin + perr, level, level), (level, level, amin + perr, amin)):
+            assert max(abs(amplitudes[0] - amplitudes[1]), abs(amplitudes[2] - amplitudes[3])) == perr
+            assert min(amplitudes) == amin
+            assert model.grade_of(amplitudes, thresholds) == grade, (amplitudes, hex(thresholds))
+
+
 def test_mark_at_every_phase():
     for sync_len in (24, 32, 48):
         for phase in range(8):

@@ -1,10 +1,13 @@
 # Macros, modes, crossings and scan of the block, for the base and the ECO
 
+# The flow's run-time views, whose read arcs take the kit model's 3 ns
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lib = { slow = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/flow/sram_views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lib = { slow = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", typical = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/flow/sram_views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 
 [[mode]]
 name = "func_a"

@@ -1592,6 +1592,7 @@ module porrima_svs_tb;
       "table": begin
         run_case("table_rewrite", 1);
         run_case("pattern_change", 1);
+        run_case("grade_limits", 1);
         // The second scan of pattern_load must get a sample word in its first cycle, whenever it starts.
         gap_percent = 0;
         run_case("pattern_load", 1);

@@ -5,6 +5,8 @@ import sys
 
 import sram_gate_area
 
+READ_NS = 3.0
+
 
 def edit_lef(text, gate_areas):
     # The kit's LEF has no antenna data, so nets into the macro would escape
@@ -30,7 +32,28 @@ def edit_lib(text):
     kept = [line for line in lines if not re.match(r"\s*max_transition\s*:\s*0\.04\s*;", line)]
     if len(kept) == len(lines):
         raise SystemExit("no 0.04 ns max_transition found: the kit's Liberty has changed")
-    return "".join(kept)
+    return budget_reads("".join(kept))
+
+
+def budget_reads(text):
+    # The Liberty reads dout 0.34 ns after the falling edge, the kit's Verilog
+    # model 3 ns (its DELAY). Every read arc is moved up so that its lightest
+    # load gives the model's 3 ns and heavier loads keep the table's slope,
+    # and the derate of a typical-only view then makes it 3.3 ns.
+    arc = re.compile(r"(related_pin\s*:\s*\"clk[01]\"\s*;\s*timing_type\s*:\s*falling_edge\s*;\s*)"
+                     r"(cell_rise\(CELL_TABLE\)\s*\{\s*values\(.*?\);\s*\}\s*cell_fall\(CELL_TABLE\)\s*\{\s*values\(.*?\);\s*\})",
+                     re.S)
+
+    def shift(match):
+        tables = match.group(2)
+        numbers = [float(value) for value in re.findall(r"-?\d+\.\d+", tables)]
+        step = READ_NS - min(numbers)
+        return match.group(1) + re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group(0)) + step:.3f}", tables)
+
+    text, count = arc.subn(shift, text)
+    if count != 2:
+        raise SystemExit(f"{count} read arcs found, not 2: the kit's Liberty has changed")
+    return text
 
 
 def main():
