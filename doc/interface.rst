@@ -400,7 +400,14 @@ payload length in words in bits 15:0, the other bits zero. m_axis_tlast marks it
      - the list's entries in order (1 to 512)
    * - 0xFF
      - ABORT
-     - none: the single word 0xFF000000 with tlast, closing a packet cut by a reset
+     - none: the word 0xFF000000 that closes a packet cut by a reset (below)
+
+A packet cut by a reset ends with 0xFF000000 and tlast in the place of its next
+word. Where that place is the packet's last word, 0xFF000000 goes there without
+tlast and a second 0xFF000000 follows with tlast. So tlast closes a cut packet
+on a word other than the one that its header's length gives, and a host tells a
+cut packet by that alone, since 0xFF000000 is also a legal payload word. A whole
+packet is never followed by 0xFF000000.
 
 Packets are never interleaved. At a packet boundary a waiting rewrite list
 goes first. m_axis_tvalid stays high until its beat is taken, except in
@@ -532,19 +539,23 @@ Resets
      - Keeps
    * - rst_core_n
      - 320 ns
-     - clock mux (clk_core restarts in format A), core logic, registers, table valid, both ends of every crossing, rewrite lists not yet sent (counted as lost)
-     - host-side packet state
+     - clock mux (clk_core restarts in format A), core logic, registers, table valid, both ends of every crossing, beats taken at s_axis and not yet parsed, rewrite lists not yet sent
+     - packet position at s_axis, output packet in progress
    * - rst_fab_n
      - 320 ns
-     - host parser and formatter, both ends of every crossing, rewrite lists not yet sent (counted as lost)
+     - host parser and formatter, both ends of every crossing, rewrite lists not yet sent, the one being filled included (counted as lost); entries made until the crossing is back are dropped and counted
      - format, registers, status counters, table, map, histograms
 
 Either reset abandons the command packet in progress, the whole commands still
-waiting in the command FIFO, and the output packet in progress. After rst_core_n alone, the parser discards input up to the next
-tlast if a packet was open, and an output packet already started is closed
-with the ABORT word. After rst_fab_n both streams start at a packet boundary.
-s_axis_tready is low while either side is in reset and until the crossing
-between them is back. Only rst_fab_n drops m_axis_tvalid before its handshake.
+waiting in the command FIFO, and the output packet in progress. s_axis_tready
+is low while either side is in reset and until the crossing between them is
+back. It falls with the reset itself, not at a clk_fab edge, and a beat that is
+still taken at the first clk_fab edge after rst_core_n falls is abandoned with
+those before it. After rst_core_n alone, the parser discards input, uncounted,
+up to the next tlast if a packet was open at s_axis, and an output packet
+already started is closed as a cut packet (Packets out). After rst_fab_n both
+streams start at a packet boundary. Only rst_fab_n drops m_axis_tvalid before
+its handshake.
 
 The SRAM contents are not kept through rst_core_n. After rst_core_n ends the
 map is cleared by a sweep of 512 cycles and the histograms by one of 256, and START waits
