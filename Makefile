@@ -8,7 +8,7 @@ RESULTS    = build/flow/results/sky130hd/porrima_svs/base
 
 # Checks that CI runs at every landing
 CI_STEPS = model function four-state four-state-bad place early floorplan floorplan-bad scan-shift scan-shift-bad \
-	spef-opens sram-gate-area
+	spef-opens sram-gate-area sram-views
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
 	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean
@@ -135,6 +135,10 @@ spef-opens:
 # Gate area behind the SRAM inputs from the kit's netlists, and spoiled copies that must be refused
 sram-gate-area:
 	bash tests/sram_gate_area/run.sh
+
+# Run-time SRAM Liberty with the read at the kit model's 3 ns, and spoiled copies that must be refused
+sram-views:
+	bash tests/sram_views/run.sh
 
 # Full build to GDS with the ECO stage, the hand-off views, the sign-off
 # command, then the project's own scripts on the routed block. A flow failure

@@ -179,7 +179,8 @@ Clocks and modes
      - scan shift, both trees
 
 All four are asynchronous to each other. clk_a and clk_b may run at the same
-time. A glitch-free mux inside the block picks one of them as the core clock
+time, and the unselected one may stop. Both must run during a FORMAT switch,
+and clk_a when rst_core_n is released. A glitch-free mux inside the block picks one of them as the core clock
 (clk_core) on a FORMAT command, and the other then reaches only its own
 synchronizer and clock gate next to the pin. When test_mode is high, clk_scan
 drives the core and host trees through two scan muxes.

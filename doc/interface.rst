@@ -333,7 +333,7 @@ with the beat that has s_axis_tlast high.
      - clear done
    * - 0x07
      - MAP_DUMP
-     - bits 5:0 first track, bits 13:8 track count - 1
+     - bits 5:0 first track, bits 13:8 track count - 1 (track indices wrap from 63 to 0)
      - none
      - clear done
    * - 0x08
@@ -351,6 +351,8 @@ with the beat that has s_axis_tlast high.
      - bit 0 map, bit 1 histograms
      - none
      - scan idle, clear done
+
+Header bits outside the opcode and its arguments are ignored.
 
 A MAP_UPDATE word holds two updates, bits 15:0 first. An update half is
 valid (bit 15), track index in the window (bits 14:9) and sector (bits 8:0);
@@ -434,7 +436,7 @@ back in STATUS. Reset values apply after rst_core_n.
      - DC offset removed from every sample
    * - 0x01
      - CORR_THRESHOLD
-     - 15:0
+     - 15:0 unsigned
      - 0x0400
      - Minimum correlation of a mark
    * - 0x02
@@ -500,7 +502,9 @@ Status
    * - 7
      - register values: OFFSET (5:0), WINDOW_WORDS (10:8), ZONE_SHIFT (15:12), REASSIGN_LEN (22:16), SYNC_LEN (29:24)
 
-Words 1 to 3 and the lock bit are cleared by START.
+Words 1 to 3 and the lock bit are cleared by START. The words are read one at
+a time as the packet is formed, so in a running scan each of words 1 to 4 may
+show a later point than the word before it.
 
 Meeting requests
 ----------------
@@ -515,7 +519,7 @@ Meeting requests
    * - Classifier and host update in the same cycle
      - The classifier's goes first. Between different entries the order is free.
    * - Map update against a map dump
-     - A dump word shows every update that reached the map before its read, in pipeline order. Updates during a dump may or may not show in words not yet read.
+     - A dump word shows every update that reached the map before its read, in pipeline order. Updates during a dump may or may not show in words not yet read. A MAP_DUMP shows every update of the MAP_UPDATEs ahead of it in the stream.
    * - Any map or histogram command against the clear sweep
      - The command waits until the sweep ends.
    * - TABLE_WRITE or REG_WRITE during a scan

@@ -110,7 +110,8 @@ Sample path timing
      - wr_inhibit register, then the OR with test_mode to the port
 
 So wr_inhibit rises 8 cycles after the port cycle of the last sample of a
-window that closes unmatched, against the 10 allowed. A stage added on this
+window that closes unmatched, against the 10 allowed. It falls 8 cycles after
+the port cycle of the word that holds the matching mark. A stage added on this
 path is charged here.
 
 Interfaces between units
