@@ -374,7 +374,10 @@ scan ends, and a MAP_UPDATE, dump or STATUS behind a START acts during the scan.
 STOP ends the scan as if its wedge count were reached. No record is made
 after it acts, and the records already made are still graded, which takes a
 few cycles, so a STATUS sent right behind STOP can still show the scan
-running.
+running. A record is made 18 core cycles after the port cycle of the word that
+holds the wedge's last burst sample (raw sample M + 232, cycles counted as in
+Porrima-SVS plan, Sample path timing), when its last burst magnitude is done. STOP drops a
+wedge whose record is not yet made.
 
 Packets out
 -----------
