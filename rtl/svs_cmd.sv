@@ -462,8 +462,10 @@ module svs_cmd #(
     logic        last_record;
     logic [3:0]  drain_count;
 
-    assign scan_counting = (scan_state == SCAN_RUN);
-    assign last_record = scan_counting && graded && (record_count + 16'd1 == wedge_count);
+    // Records already made when STOP acts are still graded in SCAN_DRAIN, and
+    // count in this scan.
+    assign scan_counting = (scan_state == SCAN_RUN) || (scan_state == SCAN_DRAIN);
+    assign last_record = (scan_state == SCAN_RUN) && graded && (record_count + 16'd1 == wedge_count);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
