@@ -604,6 +604,20 @@ module svs_cmd #(
         end
     end
 
+    // svs_sync clears its lock only at scan_start, after the pattern load, and
+    // never if STOP acts first. Until then the lock it shows is the last scan's.
+    logic lock_stale;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_stale <= 1'b0;
+        end else if (act_start && !reject_start) begin
+            lock_stale <= 1'b1;
+        end else if (scan_start) begin
+            lock_stale <= 1'b0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             taken_count <= 32'd0;
@@ -644,7 +658,7 @@ module svs_cmd #(
     always_comb begin
         case (status_index)
             4'd0: status_word = {8'h81, 8'h00, 16'd8};
-            4'd1: status_word = {26'd0, lock, wr_inhibit, !clears_done, table_valid, on_b_sync,
+            4'd1: status_word = {26'd0, lock && !lock_stale, wr_inhibit, !clears_done, table_valid, on_b_sync,
                                  scan_state != SCAN_IDLE};
             4'd2: status_word = {16'd0, record_count};
             4'd3: status_word = {16'd0, unmatched_count};
