@@ -1,12 +1,15 @@
 // Host side of the block on clk_fab. Input beats land in a port register and a
 // two-entry skid buffer, and the parser pushes them into the command FIFO,
-// dropping the rest of a packet that a core reset cut. The formatter fills the
-// m_axis register from the response FIFO or from a handed-over rewrite list,
-// one whole packet at a time, and closes a packet cut by a reset with ABORT.
+// dropping the rest of a packet that was open at s_axis when a core reset came.
+// The formatter fills the m_axis register from the response FIFO or from a
+// handed-over rewrite list, one whole packet at a time, and closes a packet cut
+// by a reset with ABORT. The registers that take beats stop at once in a core
+// reset, while the crossing ends stop on this clock when the link falls.
 
 module svs_host (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        core_rst_n,
 
     input  logic [31:0] s_axis_tdata,
     input  logic        s_axis_tvalid,
@@ -66,6 +69,13 @@ module svs_host (
     assign command_clear = !link_up;
     assign response_clear = !link_up;
 
+    // The core reset clears the beat registers as it falls, so that no beat is
+    // taken for a core in reset.
+    // It is asserted asynchronously to clk, so it is never used as data.
+    logic stream_rst_n;
+
+    assign stream_rst_n = rst_n && core_rst_n;
+
     // Port register
     logic [31:0] port_data;
     logic        port_last;
@@ -73,8 +83,8 @@ module svs_host (
     logic        port_ready;
     logic        arrived;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge stream_rst_n) begin
+        if (!stream_rst_n) begin
             port_valid <= 1'b0;
             port_ready <= 1'b0;
         end else begin
@@ -89,6 +99,17 @@ module svs_host (
     end
 
     assign arrived = port_valid && port_ready;
+
+    // Packet position at s_axis
+    logic port_open;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_open <= 1'b0;
+        end else if (s_axis_tvalid && s_axis_tready) begin
+            port_open <= !s_axis_tlast;
+        end
+    end
 
     // Skid buffer
     logic [32:0] skid_head;
@@ -111,8 +132,8 @@ module svs_host (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge stream_rst_n) begin
+        if (!stream_rst_n) begin
             skid_count <= 2'd0;
         end else begin
             skid_count <= skid_count_next;
@@ -130,8 +151,8 @@ module svs_host (
 
     // The ready register only rises with the buffer empty, because a beat can
     // still arrive in each of the two cycles after it falls.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge stream_rst_n) begin
+        if (!stream_rst_n) begin
             s_axis_tready <= 1'b0;
         end else begin
             s_axis_tready <= link_up && (skid_count_next == 2'd0);
@@ -139,7 +160,8 @@ module svs_host (
     end
 
     // Parser
-    logic packet_open;
+    // Every beat taken before the link fell is gone, so the input after it
+    // starts where the host stands at s_axis.
     logic discard;
 
     assign command_valid = beat_valid && !discard;
@@ -148,17 +170,11 @@ module svs_host (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            packet_open <= 1'b0;
             discard <= 1'b0;
-        end else begin
-            if (beat_take) begin
-                packet_open <= !beat[32];
-            end
-            if (beat_take && discard && beat[32]) begin
-                discard <= 1'b0;
-            end else if (!link_up && packet_open) begin
-                discard <= 1'b1;
-            end
+        end else if (!link_up) begin
+            discard <= port_open;
+        end else if (beat_take && discard && beat[32]) begin
+            discard <= 1'b0;
         end
     end
 
