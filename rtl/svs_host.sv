@@ -3,7 +3,8 @@
 // dropping the rest of a packet that was open at s_axis when a core reset came.
 // The formatter fills the m_axis register from the response FIFO or from a
 // handed-over rewrite list, one whole packet at a time, and closes a packet cut
-// by a reset with ABORT. The registers that take beats stop at once in a core
+// by a reset with one or two ABORT words, counting its words from the header.
+// The registers that take beats or choose the source stop at once in a core
 // reset, while the crossing ends stop on this clock when the link falls.
 
 module svs_host (
@@ -69,8 +70,8 @@ module svs_host (
     assign command_clear = !link_up;
     assign response_clear = !link_up;
 
-    // The core reset clears the beat registers as it falls, so that no beat is
-    // taken for a core in reset.
+    // The core reset clears the beat registers and the source as it falls, so
+    // that no beat is taken and no list header goes out for a core in reset.
     // It is asserted asynchronously to clk, so it is never used as data.
     logic stream_rst_n;
 
@@ -217,8 +218,6 @@ module svs_host (
     logic        next_valid;
     logic [31:0] next_data;
     logic        next_last;
-    logic        out_open;
-    logic        abort_pending;
     logic        drain_list;
     logic        list_pick;
     logic        list_start;
@@ -232,6 +231,48 @@ module svs_host (
 
     assign load = !m_axis_tvalid || m_axis_tready;
 
+    // Packet position at m_axis
+    // The position is taken from the output register one cycle after its
+    // load, not from the words offered to it, so that it always matches what
+    // the host sees, also where a core reset changed the source at that load.
+    logic        load_q;
+    logic        out_open_q;
+    logic [15:0] out_left_q;
+    logic        out_open;
+    logic [15:0] out_left;
+    logic        abort;
+    logic        abort_pending;
+    logic        abort_last;
+
+    always_comb begin
+        out_open = out_open_q;
+        out_left = out_left_q;
+        if (load_q && m_axis_tvalid) begin
+            out_open = !m_axis_tlast;
+            out_left = out_open_q ? (out_left_q - 16'd1) : m_axis_tdata[15:0];
+        end
+    end
+
+    // A packet left open when the link falls ends with ABORT in the place of
+    // its next word. Where that place is its last word, ABORT goes there
+    // without tlast and a second one follows with tlast.
+    assign abort = out_open && (abort_pending || !link_up);
+    assign abort_last = (out_left != 16'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_q <= 1'b0;
+            out_open_q <= 1'b0;
+            out_left_q <= 16'd0;
+            abort_pending <= 1'b0;
+        end else begin
+            load_q <= load;
+            out_open_q <= out_open;
+            out_left_q <= out_left;
+            abort_pending <= abort;
+        end
+    end
+
     always_comb begin
         list_pick = drain_list;
         if (!list_waiting[drain_list]) begin
@@ -240,35 +281,35 @@ module svs_host (
     end
 
     assign list_pick_count = list_pick ? list_count1 : list_count0;
-    assign list_start = (source == SOURCE_NONE) && link_up && !abort_pending && (list_waiting != 2'b00);
+    assign list_start = (source == SOURCE_NONE) && link_up && !out_open && (list_waiting != 2'b00);
 
     always_comb begin
         next_valid = 1'b0;
         next_data = list_word;
         next_last = 1'b0;
-        if (abort_pending) begin
+        if (abort) begin
             next_valid = 1'b1;
             next_data = 32'hFF00_0000;
-            next_last = 1'b1;
+            next_last = abort_last;
         end else if (source == SOURCE_RESPONSE) begin
             next_valid = response_valid;
             next_data = response_data[31:0];
             next_last = response_data[32];
         end else if (source == SOURCE_LIST_HEADER) begin
-            next_valid = 1'b1;
+            next_valid = link_up;
             next_data = {8'h84, 14'd0, list_total};
         end else if (source == SOURCE_LIST) begin
-            next_valid = list_word_valid;
+            next_valid = list_word_valid && link_up;
             next_last = list_word_last;
         end
     end
 
-    assign response_ready = load && !abort_pending && (source == SOURCE_RESPONSE);
-    assign list_word_pop = load && !abort_pending && (source == SOURCE_LIST) && list_word_valid;
+    assign response_ready = load && !abort && (source == SOURCE_RESPONSE);
+    assign list_word_pop = load && !abort && link_up && (source == SOURCE_LIST) && list_word_valid;
     assign list_done = list_word_pop && list_word_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge stream_rst_n) begin
+        if (!stream_rst_n) begin
             source <= SOURCE_NONE;
             drain_list <= 1'b0;
             list_total <= 10'd0;
@@ -284,7 +325,7 @@ module svs_host (
                         list_total <= list_pick_count;
                     end else if (list_start) begin
                         drain_list <= !list_pick;
-                    end else if (!abort_pending && response_valid) begin
+                    end else if (!out_open && response_valid) begin
                         source <= SOURCE_RESPONSE;
                     end
                 end
@@ -294,7 +335,7 @@ module svs_host (
                     end
                 end
                 SOURCE_LIST_HEADER: begin
-                    if (load && !abort_pending) begin
+                    if (load && !abort) begin
                         source <= SOURCE_LIST;
                     end
                 end
@@ -379,24 +420,10 @@ module svs_host (
             m_axis_tvalid <= 1'b0;
             m_axis_tdata <= 32'd0;
             m_axis_tlast <= 1'b0;
-            out_open <= 1'b0;
         end else if (load) begin
             m_axis_tvalid <= next_valid;
             m_axis_tdata <= next_data;
             m_axis_tlast <= next_last;
-            if (next_valid) begin
-                out_open <= !next_last;
-            end
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            abort_pending <= 1'b0;
-        end else if (abort_pending && load) begin
-            abort_pending <= 1'b0;
-        end else if (!link_up && out_open) begin
-            abort_pending <= 1'b1;
         end
     end
 
