@@ -109,7 +109,7 @@ floorplan: place
 floorplan-bad: place
 	$(FLOW) check_floorplan_bad
 
-# Icarus with the kit models: no control output unknown after reset, and the same run with rst_fab_n unknown must fail
+# Icarus with the kit models: no control output unknown after reset, and the same run with rst_core_n unknown must fail
 four-state:
 	bash tests/four_state/run.sh
 

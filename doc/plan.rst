@@ -82,6 +82,8 @@ names.
      - sky130_fd_sc_hd__mux2_4, internal clk_fab (A1 = clk_scan, S = test_mode)
    * - u_core_reset, u_fab_reset
      - svs_reset_sync on clk_core and clk_fab
+   * - u_core_fab_reset
+     - svs_reset_sync of rst_core_n on clk_fab, for the host's beat registers
 
 Every SRAM wrapper registers dout0 and dout1 at the rising edge after the read
 (register ``dout0_q``, ``dout1_q``), so a read issued with address in cycle t
@@ -193,9 +195,14 @@ pointer or toggle that the reset moved.
 ends. ``fab_alive`` is the same on clk_fab. Each side holds its end of every
 crossing cleared, synchronously on its own clock, while its own alive flag or
 the synchronized flag of the other side is low. s_axis_tready is low then.
-A reset of one side therefore never clears logic of the running side
+A reset of one side therefore never clears a crossing end of the running side
 asynchronously, and the running side stops its crossing accesses on its own
-clock before it clears its end. The minimum reset length of 320 ns covers a
+clock before it clears its end. The one exception is on the host side, and it
+holds no crossing end: rst_core_n, through its own synchronizer on clk_fab
+(u_core_fab_reset), clears s_axis_tready, the port register, the skid buffer
+and the formatter's source as it falls, so that no beat is taken and no list
+header is sent in the two or three clk_fab cycles before the host sees
+core_alive fall. The minimum reset length of 320 ns covers a
 format switch of the clock mux (about 6 cycles of clk_a and clk_b with
 clk_core stopped), three clk_core cycles to see the flag, and the reset
 synchronizers.
@@ -265,6 +272,8 @@ Resets
 
 Both resets are active low and asserted asynchronously, and each passes a
 reset synchronizer (u_core_reset, u_fab_reset) that releases on its own clock.
+rst_core_n also passes u_core_fab_reset on clk_fab, for the host's beat
+registers (Clocks and crossings).
 rst_core_n also clears the mux's enable synchronizers, so clk_core stops and
 restarts in format A two clk_a cycles after the reset ends. The crossing ends
 are cleared synchronously by the alive flags described under Clocks and

@@ -72,20 +72,20 @@ module porrima_svs_four_state_tb;
     end
   end
 
-  // The broken variant leaves rst_fab_n unknown, and the check must then fail.
+  // The broken variant leaves rst_core_n unknown, and the check must then fail.
   initial begin
     #1;
-    rst_core_n = 0;
 `ifdef BROKEN_RESET
-    rst_fab_n = 1'bx;
+    rst_core_n = 1'bx;
 `else
+    rst_core_n = 0;
+`endif
     rst_fab_n = 0;
-`endif
     #400;
-    rst_core_n = 1;
 `ifndef BROKEN_RESET
-    rst_fab_n = 1;
+    rst_core_n = 1;
 `endif
+    rst_fab_n = 1;
     released = 1;
     repeat (500) @(posedge clk_fab);
     $display("%0d samples of the control outputs, %0d unknown", checked, unknown);

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Four-state simulation of porrima_svs in Icarus: no control output may be X or Z after reset.
-# With --broken, one reset is held unknown and the run must fail.
+# With --broken, rst_core_n is held unknown and the run must fail.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -63,10 +63,10 @@ if grep -qx "FOUR-STATE PASS" "$work/sim.log" && ! grep -q "FOUR-STATE FAIL" "$w
 fi
 if [ $broken = 1 ]; then
   if [ $passed = 1 ]; then
-    echo "four-state: the run with an unknown rst_fab_n passed, so the check sees nothing"
+    echo "four-state: the run with an unknown rst_core_n passed, so the check sees nothing"
     exit 1
   fi
-  echo "four-state: the run with an unknown rst_fab_n failed, as it must"
+  echo "four-state: the run with an unknown rst_core_n failed, as it must"
   exit 0
 fi
 [ $passed = 1 ] || { echo "four-state: FAIL"; exit 1; }
