@@ -11,7 +11,8 @@ CI_STEPS = model function four-state four-state-bad place early floorplan floorp
 	spef-opens sram-gate-area sram-views
 
 .PHONY: test $(CI_STEPS) cases synth cts route finish views clock-report placed-netlist signoff own-checks \
-	final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift receipt receipt-bad clean
+	final-clock-report clock-mux-proof clock-mux-proof-bad sram-reads sram-reads-bad final-floorplan final-scan-shift \
+	receipt receipt-bad clean
 
 # CI runs the steps side by side on the CI machine's 15 cores: function 11
 # and place 4. Once placement is done, its 4 go to early (2), the floorplan
@@ -146,8 +147,8 @@ sram-views:
 # them failed.
 FINAL_NETLIST = $(RESULTS)/6_final.v
 VIEWS_DIR     = build/flow/views
-OWN_CHECKS = final-clock-report clock-mux-proof clock-mux-proof-bad final-floorplan final-scan-shift four-state \
-	receipt receipt-bad
+OWN_CHECKS = final-clock-report clock-mux-proof clock-mux-proof-bad sram-reads sram-reads-bad final-floorplan \
+	final-scan-shift four-state receipt receipt-bad
 
 signoff:
 	@mkdir -p build/ci
@@ -178,6 +179,13 @@ clock-mux-proof:
 
 clock-mux-proof-bad:
 	$(FLOW) clock_mux_proof_bad VIEWS=$(abspath $(VIEWS_DIR))
+
+# SRAM reads at the kit model's 3 ns on the routed block, and with clk_a at 8 ns, where they must fail
+sram-reads:
+	$(FLOW) sram_reads VIEWS=$(abspath $(VIEWS_DIR))
+
+sram-reads-bad:
+	$(FLOW) sram_reads_bad VIEWS=$(abspath $(VIEWS_DIR))
 
 # The hand-off views against the routed block, and spoiled copies that must fail
 receipt:

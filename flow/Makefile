@@ -29,7 +29,7 @@ OPENROAD ?= openroad
 PYTHON   ?= python3
 
 .PHONY: all synth floorplan place global_place cts route eco grade_eco finish clock_report clock_report_bad \
-	clock_mux_proof clock_mux_proof_bad \
+	clock_mux_proof clock_mux_proof_bad sram_reads sram_reads_bad \
 	check_floorplan check_floorplan_bad sram_views input_dates views clean
 
 all: place
@@ -256,6 +256,28 @@ clock_mux_proof_bad:
 		echo "clock_mux_proof passed a spoiled pulse width"; exit 1; fi; \
 	grep -q "^FAIL func_a slow  pulse width" $(REPORTS)/clock_mux_func_a_slowspoiled.log && \
 		echo "spoiled pulse width failed as it should"
+
+# SRAM read paths on the routed block with the views' SPEF, in func_a and func_b
+# at every corner, with the read at the run-time views' 3 ns (derated to
+# 3.3 ns). The spoiled run times func_a with clk_a at 8 ns and must fail.
+reads_run = env ODB=$(PROOF_ODB) LIBS="$(VIEW_LIBS_$(2))" SPEF=$(VIEWS)/porrima_svs_$(2).spef \
+	SDC=$(3) MODE=$(1) CORNER=$(2) \
+	$(OPENROAD) -no_init -exit $(FLOW_DIR)/scripts/sram_reads.tcl > $(REPORTS)/sram_reads_$(1)_$(2)$(4).log 2>&1
+
+sram_reads:
+	@mkdir -p $(REPORTS); failed=0; \
+	$(foreach m,func_a func_b,$(foreach c,slow typ fast,$(call reads_run,$(m),$(c),$(MODE_SDC_DIR)/$(m).sdc,) || failed=1; \
+		grep -E "^(pass|FAIL|SRAM reads)|ERROR|WARN" $(REPORTS)/sram_reads_$(m)_$(c).log; )) \
+	exit $$failed
+
+sram_reads_bad:
+	@mkdir -p $(REPORTS); \
+	sed 's/-name clk_a -period 12.5 /-name clk_a -period 8.0 /' $(MODE_SDC_DIR)/func_a.sdc > $(REPORTS)/func_a_clk_a_8ns.sdc; \
+	grep -q -- "-name clk_a -period 8.0 " $(REPORTS)/func_a_clk_a_8ns.sdc || { echo "spoiled SDC not written"; exit 1; }; \
+	if $(call reads_run,func_a,slow,$(REPORTS)/func_a_clk_a_8ns.sdc,_spoiled); then \
+		echo "sram_reads passed with clk_a at 8 ns"; exit 1; fi; \
+	grep -q "^FAIL func_a slow" $(REPORTS)/sram_reads_func_a_slow_spoiled.log && \
+		echo "SRAM reads with clk_a at 8 ns failed as they should"
 
 # Hand-off views from the routed block, one OpenROAD session a view
 #
