@@ -276,10 +276,20 @@ module porrima_svs_tb;
   bit rx_cut [$];
   realtime rx_at [$];
   realtime open_at = 0;
+  bit shown = 0;
+  realtime shown_at = 0;
   int rx_type_count [256];
   int lost_open_packets = 0;
   bit compare_on = 0;
   bit cut_allowed = 0;
+
+  // header waiting at the port
+  always @(negedge clk_fab) begin
+    if (!shown && open_packet.size() == 0 && m_axis_tvalid === 1'b1 && rst_fab_n) begin
+      shown = 1;
+      shown_at = $realtime;
+    end
+  end
 
   function automatic bit known_type(logic [7:0] kind);
     return kind inside {8'h81, 8'h82, 8'h83, 8'h84};
@@ -294,7 +304,21 @@ module porrima_svs_tb;
     foreach (rx_type_count[i]) rx_type_count[i] = 0;
   endfunction
 
+  // Each type has a fixed length or range of lengths.
+  function automatic bit header_fits(logic [31:0] header);
+    int length = int'(header[15:0]);
+    if (header[23:16] != 0) return 0;
+    case (header[31:24])
+      8'h81: return length == 8;
+      8'h82: return length >= 32 && length <= 2048 && length % 32 == 0;
+      8'h83: return length == 256;
+      default: return length >= 1 && length <= 512;
+    endcase
+  endfunction
+
+  // A packet cut where its last word was due carries that word as ABORT without tlast, then a second ABORT.
   function automatic void receive_beat(logic [31:0] data, logic last);
+    int length;
     if (open_packet.size() == 0) begin
       if (data == ABORT_WORD) begin
         fail("ABORT word with no packet open");
@@ -304,20 +328,34 @@ module porrima_svs_tb;
         fail($sformatf("m_axis packet starts with %08h, which is no packet header", data));
         return;
       end
-    end else if (open_packet.size() == int'(open_packet[0][15:0]) + 1) begin
-      fail($sformatf("packet %08h carries more words than its header gives", open_packet[0]));
+      if (!header_fits(data)) fail($sformatf("packet header %08h gives a length that its type does not allow", data));
+      open_at = $realtime;
+    end else begin
+      length = int'(open_packet[0][15:0]);
+      if (open_packet.size() > length + 1 ||
+          (open_packet.size() == length + 1 && !(open_packet[length] == ABORT_WORD && data == ABORT_WORD && last)))
+        fail($sformatf("packet %08h carries more words than its header gives", open_packet[0]));
     end
-    if (open_packet.size() == 0) open_at = $realtime;
     open_packet.push_back(data);
     if (last) close_packet();
+  endfunction
+
+  // A cut packet must have been open or waiting at the port while rst_core_n was low.
+  function automatic bit core_reset_in_packet();
+    if (core_resets == 0) return 0;
+    return rst_core_n !== 1'b1 || core_reset_at >= shown_at || core_release_at >= shown_at;
   endfunction
 
   function automatic void close_packet();
     int size = open_packet.size();
     logic [31:0] header = open_packet[0];
-    bit cut = size >= 2 && open_packet[size - 1] == ABORT_WORD && size - 2 < int'(header[15:0]);
-    if (!cut && int'(header[15:0]) != size - 1)
-      fail($sformatf("packet %08h has %0d payload words, its header gives %0d", header, size - 1, header[15:0]));
+    int length = int'(header[15:0]);
+    bit cut = size - 1 != length;
+    if (cut && open_packet[size - 1] != ABORT_WORD)
+      fail($sformatf("packet %08h ends after %0d payload words, its header gives %0d, and its last word is not ABORT", header,
+                     size - 1, length));
+    else if (cut && !core_reset_in_packet())
+      fail($sformatf("packet %08h cut after %0d of %0d payload words with no rst_core_n applied", header, size - 1, length));
     rx_first.push_back(rx_words.size());
     rx_size.push_back(size);
     rx_cut.push_back(cut);
@@ -328,6 +366,7 @@ module porrima_svs_tb;
       note($sformatf("m_axis %s packet %08h, %0d words%s, then %08h %08h", packet_name(header[31:24]), header, size,
                      cut ? " cut" : "", size > 1 ? open_packet[1] : 0, size > 2 ? open_packet[2] : 0));
     open_packet.delete();
+    shown = 0;
     if (cut) begin
       if (compare_on && !cut_allowed) fail($sformatf("packet %08h cut by ABORT in a compared run", header));
     end else if (compare_on) begin
@@ -337,6 +376,7 @@ module porrima_svs_tb;
 
   // rst_fab_n drops a packet in progress, and the next one starts with a header
   always @(negedge rst_fab_n) begin
+    shown = 0;
     if (open_packet.size() != 0) begin
       lost_open_packets++;
       if (compare_on) fail($sformatf("packet %08h cut by rst_fab_n in a compared run", open_packet[0]));
@@ -1133,7 +1173,7 @@ module porrima_svs_tb;
     while (rx_type_count[8'h82] <= cut_dump && cycles_fab < limit) @(posedge clk_fab);
     dump = find_packet(8'h82, cut_dump);
     if (dump < 0) fail("the dump in progress at rst_core_n never closed");
-    else if (!rx_cut[dump]) fail("the dump in progress at rst_core_n did not end with the ABORT word");
+    else if (!rx_cut[dump]) fail("the dump in progress at rst_core_n ended whole, with tlast at its header's length");
   endtask
 
   function automatic void update_packet(int count);
