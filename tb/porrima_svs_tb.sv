@@ -179,6 +179,7 @@ module porrima_svs_tb;
   int fab_resets = 0;
   realtime core_reset_at = 0;
   realtime core_release_at = 0;
+  realtime fab_reset_at = 0;
   bit inhibit_from_reset = 0;
 
   // The caller places the assertion. It never falls on a clock edge.
@@ -192,6 +193,7 @@ module porrima_svs_tb;
     if (fab) begin
       rst_fab_n = 0;
       fab_resets++;
+      fab_reset_at = $realtime;
       s_axis_tvalid = 0;
     end
     if (core && inhibit_from_reset) begin
@@ -256,12 +258,36 @@ module porrima_svs_tb;
     // reset behaviour at the stream ports
     if (!rst_fab_n && s_axis_tready !== 1'b0) fail("s_axis_tready high in rst_fab_n");
     if (!rst_fab_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high in rst_fab_n");
-    // the host side sees rst_core_n through a synchronizer, so a few clk_fab cycles are allowed
-    if (!rst_core_n && $realtime - core_reset_at > 100.0 && s_axis_tready !== 1'b0) fail("s_axis_tready high in rst_core_n");
 
     if (reset_seen && rst_core_n && rst_fab_n && $isunknown({wr_inhibit, s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, scan_out}))
       fail("unknown value on an output after reset");
   end
+
+  // s_axis handshakes, sampled 0.1 ns ahead of each rising clk_fab edge, where no reset edge falls
+  realtime fab_edge_at = 0;
+  int abandoned_beats = 0;
+
+  initial begin
+    #10.971;
+    forever begin
+      check_fab_edge();
+      #20.0;
+    end
+  end
+
+  // A beat may still be taken at the first edge after rst_core_n falls, and is then abandoned.
+  function automatic void check_fab_edge();
+    bit first_edge = rst_fab_n && core_resets > 0 && core_reset_at > fab_edge_at;
+    if ((!rst_core_n || !rst_fab_n) && s_axis_tready === 1'b1) begin
+      if (!rst_core_n && first_edge) begin
+        if (s_axis_tvalid === 1'b1) abandoned_beats++;
+      end else begin
+        fail($sformatf("s_axis_tready high at a clk_fab edge %0.1f ns after %s fell",
+                       $realtime + 0.1 - (rst_fab_n ? core_reset_at : fab_reset_at), rst_fab_n ? "rst_core_n" : "rst_fab_n"));
+      end
+    end
+    fab_edge_at = $realtime + 0.1;
+  endfunction
 
   always @(posedge clk_fab) begin
     if (m_take && m_take_epoch == fab_resets && rst_fab_n) receive_beat(m_data_q, m_last_q);
