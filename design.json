@@ -75,7 +75,8 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=reset_crossing",
-      "+test=scan_control +gaps=10"
+      "+test=scan_control +gaps=10",
+      "+test=reset_ready"
     ]
   },
   "spec": "doc/plan.rst",

@@ -681,6 +681,25 @@ module porrima_svs_tb;
     if (!ok) fail("a bench packet was cut by rst_fab_n where none was planned");
   endtask
 
+  // Called at a rising clk_fab edge plus 1 ns, and returns at the same point. A beat not taken stays offered.
+  task automatic offer_beat(logic [31:0] data, logic last, int patience, output bit taken);
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    s_axis_tvalid = 1;
+    taken = 0;
+    for (int cycle = 0; cycle < patience && !taken; cycle++) begin
+      #18.9;
+      taken = s_axis_tready === 1'b1 && rst_fab_n;
+      @(posedge clk_fab);
+      #1;
+    end
+    if (taken) begin
+      tx_taken_at = $realtime - 1.0;
+      s_axis_tvalid = 0;
+      s_axis_tlast = 0;
+    end
+  endtask
+
   function automatic void measure_point();
     longint core = core_format ? cycles_b : cycles_a;
     if (burst_beats < burst_payload / 8 || burst_beats > burst_payload * 7 / 8) return;
@@ -1624,6 +1643,89 @@ module porrima_svs_tb;
     run_case("post_reset", 0);
   endtask
 
+  // STATUS words after rst_core_n, with no table and the given register word
+  function automatic void check_reset_answer(int packet_index, logic [31:0] registers, string when);
+    logic [31:0] word [8];
+    for (int i = 0; i < 8; i++) word[i] = rx_words[rx_first[packet_index] + 1 + i];
+    if ((word[0] & ~32'h8) != 32'h10 || word[1] != 0 || word[2] != 0 || word[3] != 0 || word[4] != 0 || word[5] != 0 ||
+        word[6] != 0 || word[7] != registers)
+      fail($sformatf("%s: STATUS %08h %08h %08h %08h %08h %08h %08h %08h, expected the reset state with word 7 %08h", when,
+                     word[0], word[1], word[2], word[3], word[4], word[5], word[6], word[7], registers));
+  endfunction
+
+  function automatic logic [31:0] register_word(int offset, int window, int shift, int reassign);
+    return (32'(sync_len) << 24) | (32'(reassign) << 16) | (32'(shift) << 12) | (32'(window) << 8) | 32'(offset);
+  endfunction
+
+  // rst_core_n alone at points across a clk_fab cycle, with STATUS offered from the edge after it or the edge before it
+  task automatic run_reset_ready();
+    bit taken;
+    int packet_index;
+    int count_before;
+    int answers;
+    int expected;
+    realtime phase;
+
+    random_reset(1, 1);
+    clear_received();
+    setup_scans(48);
+
+    // offered from the first edge after the fall
+    for (int step = 0; step < 16; step++) begin
+      wait_idle_output(20);
+      count_before = rx_type_count[8'h81];
+      @(posedge clk_fab);
+      #(0.6 + 1.2 * step);
+      fork
+        pulse_reset(1, 0, RESET_NS);
+      join_none
+      wait (rst_core_n === 1'b0);
+      phase = core_reset_at - fab_edge_at;
+      @(posedge clk_fab);
+      #1;
+      offer_beat(32'h0900_0000, 1, 500, taken);
+      wait (rst_core_n === 1'b1);
+      if (!taken) begin
+        fail($sformatf("STATUS offered after rst_core_n fell %0.1f ns into a clk_fab cycle was never taken", phase));
+        continue;
+      end
+      if (tx_taken_at < core_release_at)
+        fail($sformatf("STATUS taken %0.1f ns after rst_core_n fell %0.1f ns into a clk_fab cycle, while it was low",
+                       tx_taken_at - core_reset_at, phase));
+      wait_answer(8'h81, count_before, packet_index);
+      if (packet_index < 0) fail($sformatf("STATUS offered in rst_core_n, which fell %0.1f ns into a clk_fab cycle, got no answer", phase));
+      else check_reset_answer(packet_index, register_word(0, 2, 2, 8), "STATUS offered in rst_core_n");
+    end
+
+    // offered at the edge before the fall, so the first edge after it may still take the beat
+    for (int step = 0; step < 15; step++) begin
+      int resets_before = core_resets;
+      wait_idle_output(20);
+      count_before = rx_type_count[8'h81];
+      @(posedge clk_fab);
+      #1;
+      fork
+        begin
+          #(0.6 + 1.2 * step);
+          pulse_reset(1, 0, RESET_NS);
+        end
+      join_none
+      offer_beat(32'h0900_0000, 1, 500, taken);
+      wait (core_resets > resets_before && rst_core_n === 1'b1);
+      expected = (taken && tx_taken_at < core_release_at) ? 1 : 2;
+      read_status();
+      wait_idle_output(50);
+      answers = rx_type_count[8'h81] - count_before;
+      for (int p = find_packet(8'h81, count_before); p >= 0 && p < rx_first.size(); p++)
+        if (rx_cut[p]) fail("a STATUS answer after rst_core_n was cut");
+      if (!taken) fail("STATUS offered at the edge before rst_core_n was never taken");
+      else if (answers != expected)
+        fail($sformatf("STATUS taken %0.1f ns after rst_core_n fell and a STATUS after the reset gave %0d answers, expected %0d",
+                       tx_taken_at - core_reset_at, answers, expected));
+    end
+    note($sformatf("%0d beats taken at the first clk_fab edge after rst_core_n and abandoned", abandoned_beats));
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1670,6 +1772,7 @@ module porrima_svs_tb;
       "reset_lists": run_reset_lists();
       "reset_random": run_reset_random();
       "reset_crossing": run_reset_crossing();
+      "reset_ready": run_reset_ready();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
