@@ -76,7 +76,8 @@
       "+test=reset_random +seed=2",
       "+test=reset_crossing",
       "+test=scan_control +gaps=10",
-      "+test=reset_ready"
+      "+test=reset_ready",
+      "+test=reset_held"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1726,6 +1726,118 @@ module porrima_svs_tb;
     note($sformatf("%0d beats taken at the first clk_fab edge after rst_core_n and abandoned", abandoned_beats));
   endtask
 
+  function automatic logic [7:0] held_address(int index);
+    logic [7:0] addresses [4] = '{8'h00, 8'h03, 8'h05, 8'h06};
+    return addresses[index % 4];
+  endfunction
+
+  function automatic int held_value(int index);
+    int round = index / 4;
+    int windows [3] = '{1, 3, 4};
+    case (index % 4)
+      0: return 1 + round;
+      1: return windows[round % 3];
+      2: return 3 + round % 13;
+      default: return 20 + round;
+    endcase
+  endfunction
+
+  // Commands queued behind a waiting START, and the beats held in the host side, when rst_core_n falls alone
+  task automatic run_reset_held();
+    logic [31:0] words [$];
+    bit ends [$];
+    int first_write;
+    int index;
+    int acting;
+    int counts [256];
+    int packet_index;
+    bit taken;
+    bit header_held;
+    int registers [4];
+
+    for (int round = 0; round < 6; round++) begin
+      random_reset(1, 1);
+      clear_received();
+      setup_scans(48);
+      start_scan(1000);
+      wait_scan(1);
+      start_scan(5);
+
+      // queue behind the waiting START
+      words.delete();
+      ends.delete();
+      if (round % 3 == 1) begin
+        words.push_back(32'h0700_0200);
+        ends.push_back(1);
+        words.push_back(32'h0900_0000);
+        ends.push_back(1);
+      end
+      if (round % 3 == 2) begin
+        words.push_back(32'h0200_0014);
+        ends.push_back(0);
+        words.push_back(32'h0000_00FF);
+        ends.push_back(1);
+      end
+      first_write = words.size();
+      for (int i = 0; i < 40; i++) begin
+        words.push_back(32'h0100_0000 | 32'(held_address(i)));
+        ends.push_back(0);
+        words.push_back(32'(held_value(i)));
+        ends.push_back(1);
+      end
+
+      @(posedge clk_fab);
+      #1;
+      index = 0;
+      taken = 1;
+      while (index < words.size() && taken) begin
+        offer_beat(words[index], ends[index], 40, taken);
+        if (taken) index++;
+      end
+      if (taken || index < first_write) begin
+        fail($sformatf("s_axis_tready did not fall behind a waiting START (%0d beats taken)", index));
+        return;
+      end
+      header_held = ends[index - 1];
+      acting = header_held ? (index - first_write) / 2 : (index - first_write) / 2 + 1;
+      foreach (counts[kind]) counts[kind] = rx_type_count[kind];
+      if (header_held) note($sformatf("%0d beats taken behind the waiting START, header of REG_WRITE %0d held", index, acting));
+      else note($sformatf("%0d beats taken behind the waiting START, data word of REG_WRITE %0d held", index, acting - 1));
+
+      // the held beat stays offered through the reset
+      #(0.6 + 3.1 * round);
+      pulse_reset(1, 0, RESET_NS);
+      @(posedge clk_fab);
+      #1;
+      offer_beat(words[index], ends[index], 500, taken);
+      if (taken && header_held) offer_beat(words[index + 1], ends[index + 1], 500, taken);
+      if (taken && !header_held) begin
+        offer_beat(words[index + 1], ends[index + 1], 500, taken);
+        if (taken) offer_beat(words[index + 2], ends[index + 2], 500, taken);
+      end
+      if (!taken) begin
+        fail("s_axis stalled after rst_core_n");
+        return;
+      end
+
+      // only the REG_WRITE taken after the reset acts
+      registers = '{0, 2, 2, 8};
+      registers[acting % 4] = held_value(acting);
+      read_status();
+      packet_index = find_whole(8'h81, counts[8'h81]);
+      if (packet_index >= 0)
+        check_reset_answer(packet_index, register_word(registers[0], registers[1], registers[2], registers[3]),
+                           $sformatf("REG_WRITE %0d after rst_core_n, round %0d", acting, round));
+      read_status();
+      wait_idle_output(100);
+      if (rx_type_count[8'h81] != counts[8'h81] + 2 || rx_type_count[8'h82] != counts[8'h82] ||
+          rx_type_count[8'h83] != counts[8'h83] || rx_type_count[8'h84] != counts[8'h84])
+        fail($sformatf("round %0d: %0d STATUS, %0d MAP_DUMP and %0d other packets after rst_core_n, for two STATUS sent after it",
+                       round, rx_type_count[8'h81] - counts[8'h81], rx_type_count[8'h82] - counts[8'h82],
+                       rx_type_count[8'h83] + rx_type_count[8'h84] - counts[8'h83] - counts[8'h84]));
+    end
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1773,6 +1885,7 @@ module porrima_svs_tb;
       "reset_random": run_reset_random();
       "reset_crossing": run_reset_crossing();
       "reset_ready": run_reset_ready();
+      "reset_held": run_reset_held();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
