@@ -77,7 +77,8 @@
       "+test=reset_crossing",
       "+test=scan_control +gaps=10",
       "+test=reset_ready",
-      "+test=reset_held"
+      "+test=reset_held",
+      "+test=cut_list"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1838,6 +1838,112 @@ module porrima_svs_tb;
     end
   endtask
 
+  function automatic logic [31:0] list_entry(int wedge);
+    return (32'(servo_track + wedge % 2) << 9) | 32'(wedge % 512);
+  endfunction
+
+  // Eight bad wedges on alternating tracks give a list of eight one-wedge rewrites at the scan's end.
+  task automatic list_scan();
+    random_reset(1, 1);
+    clear_received();
+    setup_scans(40);
+    set_register(8'h03, 1);
+    servo_track = 8;
+    servo_alternate = 1;
+    servo_marks = 8;
+    start_scan(8);
+    wait_scan(1);
+    start_servo(0, servo_scan_words(8));
+  endtask
+
+  task automatic stop_servo();
+    servo_stop = 1;
+    wait (!servo_running);
+    servo_stop = 0;
+  endtask
+
+  // Returns 1 for a whole list, 0 for a cut one and -1 for none.
+  function automatic int check_list_packet(string when);
+    int list_index = find_packet(8'h84, 0);
+    int size;
+    int length;
+    int entries;
+    string kind;
+    if (list_index < 0) return -1;
+    size = rx_size[list_index];
+    length = int'(rx_words[rx_first[list_index]][15:0]);
+    if (rx_words[rx_first[list_index]] != 32'h8400_0008) begin
+      fail($sformatf("%s: REWRITE_LIST header %08h, expected 84000008", when, rx_words[rx_first[list_index]]));
+      return 0;
+    end
+    if (find_packet(8'h84, 1) >= 0) fail($sformatf("%s: a second REWRITE_LIST", when));
+    if (!rx_cut[list_index]) entries = length;
+    else if (size - 1 == length + 1) entries = length - 1;
+    else entries = size - 2;
+    kind = "whole";
+    if (rx_cut[list_index]) kind = "cut";
+    for (int j = 0; j < entries; j++)
+      if (rx_words[rx_first[list_index] + 1 + j] != list_entry(j)) begin
+        fail($sformatf("%s: %s REWRITE_LIST entry %0d is %08h, expected %08h", when, kind, j, rx_words[rx_first[list_index] + 1 + j],
+                       list_entry(j)));
+        break;
+      end
+    return rx_cut[list_index] ? 0 : 1;
+  endfunction
+
+  // rst_core_n alone in 5 ns steps across the last entries of a REWRITE_LIST, and across its hand-over
+  task automatic run_cut_list();
+    realtime anchor;
+    realtime fifth;
+    realtime span;
+    realtime header_delay;
+    int steps;
+    int outcome;
+    int tally [3];
+
+    list_scan();
+    wait (servo_word >= LEAD_WORDS + 7 * 40);
+    anchor = $realtime;
+    wait (shown);
+    header_delay = shown_at - anchor;
+    wait (open_packet.size() >= 6);
+    fifth = $realtime;
+    wait (rx_type_count[8'h84] == 1);
+    span = $realtime - fifth;
+    if (check_list_packet("list without a reset") != 1) fail("the list without a reset was not whole");
+    wait (!servo_running);
+    note($sformatf("list header %0.1f ns after the last mark word, last entry %0.1f ns after the fifth", header_delay, span));
+
+    // across the last three entries and just past the list
+    steps = int'(span / 5.0) + 8;
+    tally = '{0, 0, 0};
+    for (int step = 0; step < steps; step++) begin
+      list_scan();
+      wait (open_packet.size() >= 6 && open_packet[0][31:24] == 8'h84);
+      #(5.0 * step + 0.3);
+      pulse_reset(1, 0, RESET_NS);
+      stop_servo();
+      wait_idle_output(50);
+      outcome = check_list_packet($sformatf("rst_core_n %0.0f ns after the fifth entry", 5.0 * step));
+      tally[outcome + 1]++;
+    end
+    note($sformatf("resets after the fifth entry: %0d cut lists, %0d whole, %0d none", tally[1], tally[2], tally[0]));
+
+    // across the hand-over of the list
+    tally = '{0, 0, 0};
+    for (int step = 0; step < 60; step++) begin
+      list_scan();
+      wait (servo_word >= LEAD_WORDS + 7 * 40);
+      #(header_delay - 200.0 + 5.0 * step);
+      pulse_reset(1, 0, RESET_NS);
+      stop_servo();
+      wait_idle_output(50);
+      outcome = check_list_packet($sformatf("rst_core_n %0.0f ns from the list header", 5.0 * step - 200.0));
+      tally[outcome + 1]++;
+    end
+    note($sformatf("resets across the hand-over: %0d cut lists, %0d whole, %0d none", tally[1], tally[2], tally[0]));
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1886,6 +1992,7 @@ module porrima_svs_tb;
       "reset_crossing": run_reset_crossing();
       "reset_ready": run_reset_ready();
       "reset_held": run_reset_held();
+      "cut_list": run_cut_list();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
