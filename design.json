@@ -78,7 +78,8 @@
       "+test=scan_control +gaps=10",
       "+test=reset_ready",
       "+test=reset_held",
-      "+test=cut_list"
+      "+test=cut_list",
+      "+test=lock_after_start"
     ]
   },
   "spec": "doc/plan.rst",

@@ -700,6 +700,17 @@ module porrima_svs_tb;
     end
   endtask
 
+  task automatic send_two(logic [31:0] first, logic [31:0] second, int gap);
+    bit taken;
+    @(posedge clk_fab);
+    #1;
+    offer_beat(first, 1, 1000, taken);
+    repeat (gap) @(posedge clk_fab);
+    if (gap > 0) #1;
+    if (taken) offer_beat(second, 1, 1000, taken);
+    if (!taken) fail($sformatf("s_axis stalled in the pair %08h, %08h", first, second));
+  endtask
+
   function automatic void measure_point();
     longint core = core_format ? cycles_b : cycles_a;
     if (burst_beats < burst_payload / 8 || burst_beats > burst_payload * 7 / 8) return;
@@ -1944,6 +1955,47 @@ module porrima_svs_tb;
     note($sformatf("resets across the hand-over: %0d cut lists, %0d whole, %0d none", tally[1], tally[2], tally[0]));
   endtask
 
+  // START, then STATUS or STOP a few clk_fab cycles behind it, after a scan that found marks
+  task automatic run_lock_after_start();
+    int count_before;
+    int packet_index;
+    logic [31:0] word0;
+
+    random_reset(1, 1);
+    clear_received();
+    setup_scans(48);
+    servo_alternate = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      servo_scan(30, 2);
+      if (!status[0][5]) fail("a scan that found marks ended with lock 0");
+      count_before = rx_type_count[8'h81];
+      send_two(32'h0400_0003, 32'h0900_0000, gap);
+      wait_answer(8'h81, count_before, packet_index);
+      if (packet_index < 0) begin
+        fail("no STATUS answer behind START");
+        return;
+      end
+      word0 = rx_words[rx_first[packet_index] + 1];
+      if (word0[5] || rx_words[rx_first[packet_index] + 2] != 0 || rx_words[rx_first[packet_index] + 3] != 0 ||
+          rx_words[rx_first[packet_index] + 4] != 0)
+        fail($sformatf("STATUS %0d cycles behind START: word 0 %08h, words 1 to 3 %0d %0d %0d, before any mark", gap, word0,
+                       rx_words[rx_first[packet_index] + 2], rx_words[rx_first[packet_index] + 3], rx_words[rx_first[packet_index] + 4]));
+      read_status();
+      if (status[0][5]) fail($sformatf("second STATUS behind START shows lock: word 0 %08h", status[0]));
+      send('{32'h0500_0000});
+      wait_scan(0);
+      if (status[0][5]) fail($sformatf("STATUS after STOP of a scan without marks shows lock: word 0 %08h", status[0]));
+    end
+
+    for (int gap = 0; gap < 4; gap++) begin
+      servo_scan(30, 2);
+      send_two(32'h0400_0003, 32'h0500_0000, gap);
+      wait_scan(0);
+      if (status[0][5] || status[1] != 0)
+        fail($sformatf("STOP %0d cycles behind START: word 0 %08h, %0d records, for a scan without marks", gap, status[0], status[1]));
+    end
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1993,6 +2045,7 @@ module porrima_svs_tb;
       "reset_ready": run_reset_ready();
       "reset_held": run_reset_held();
       "cut_list": run_cut_list();
+      "lock_after_start": run_lock_after_start();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
