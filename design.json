@@ -79,7 +79,8 @@
       "+test=reset_ready",
       "+test=reset_held",
       "+test=cut_list",
-      "+test=lock_after_start"
+      "+test=lock_after_start",
+      "+test=stop_records"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1996,6 +1996,63 @@ module porrima_svs_tb;
     end
   endtask
 
+  // STOP from 3 sample words before to 4 after the second and third marks, and the counts against the map and histograms
+  task automatic run_stop_records();
+    int wedge_words [3] = '{40, 44, 48};
+    int packet_index;
+    int hist_before;
+    int entries;
+    longint counted;
+    int tally [5];
+
+    tally = '{0, 0, 0, 0, 0};
+    foreach (wedge_words[w]) begin
+      for (int mark = 1; mark <= 2; mark++) begin
+        for (int offset = -3; offset <= 4; offset++) begin
+          random_reset(1, 1);
+          clear_received();
+          setup_scans(wedge_words[w]);
+          servo_track = 10;
+          servo_alternate = 1;
+          servo_marks = 4;
+          start_scan(4);
+          wait_scan(1);
+          start_servo(0, servo_scan_words(4));
+          wait (servo_word >= LEAD_WORDS + mark * wedge_words[w] + offset);
+          send('{32'h0500_0000});
+          wait (!servo_running);
+          wait_scan(0);
+          fab_cycles(100);
+          read_status();
+
+          // map entries of tracks 10 and 11
+          dump_map(10, 2, packet_index);
+          if (packet_index < 0) return;
+          entries = 0;
+          for (int i = 1; i < rx_size[packet_index]; i++)
+            for (int s = 0; s < 16; s++) entries += int'(rx_words[rx_first[packet_index] + i][2 * s +: 2] != 0);
+
+          // histogram total
+          hist_before = rx_type_count[8'h83];
+          send('{32'h0800_0000});
+          wait_answer(8'h83, hist_before, packet_index);
+          if (packet_index < 0) begin
+            fail("no HIST_DUMP answer");
+            return;
+          end
+          counted = 0;
+          for (int i = 1; i < rx_size[packet_index]; i++) counted += rx_words[rx_first[packet_index] + i];
+
+          tally[status[1] > 4 ? 4 : status[1]]++;
+          if (status[1] != entries || status[4] != entries || counted != status[1] - status[2] || status[3] != 0)
+            fail($sformatf("STOP %0d words from mark %0d, WEDGE_WORDS %0d: %0d records, %0d unmatched, %0d outside, but %0d map entries, %0d map updates and %0d histogram counts",
+                           offset, mark, wedge_words[w], status[1], status[2], status[3], entries, status[4], counted));
+        end
+      end
+    end
+    note($sformatf("records after STOP: %0d none, %0d one, %0d two, %0d three, %0d four", tally[0], tally[1], tally[2], tally[3], tally[4]));
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2046,6 +2103,7 @@ module porrima_svs_tb;
       "reset_held": run_reset_held();
       "cut_list": run_cut_list();
       "lock_after_start": run_lock_after_start();
+      "stop_records": run_stop_records();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
