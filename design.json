@@ -70,17 +70,12 @@
       "+test=table +gaps=20",
       "+test=errors",
       "+test=reset_scan",
-      "+test=reset_packets",
+      "+test=reset_packets,reset_crossing",
       "+test=reset_lists",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=reset_crossing",
       "+test=scan_control +gaps=10",
-      "+test=reset_ready",
-      "+test=reset_held",
-      "+test=cut_list",
-      "+test=lock_after_start",
-      "+test=stop_records"
+      "+test=reset_ready,reset_held,cut_list,lock_after_start,stop_records"
     ]
   },
   "spec": "doc/plan.rst",

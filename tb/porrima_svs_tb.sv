@@ -2067,6 +2067,8 @@ module porrima_svs_tb;
 
   // power-on reset, asserted after time 0 so that every asynchronous set and clear sees its edge
   initial begin
+    string names [$];
+    int start = 0;
     #1;
     rst_core_n = 0;
     rst_fab_n = 0;
@@ -2077,35 +2079,49 @@ module porrima_svs_tb;
     reset_seen = 1;
     note($sformatf("run %s, seed %0d, clk_a %0.3f ns", test_name, seed, period_a));
 
-    case (test_name)
-      "workload": run_workload();
-      "mux": begin
-        run_case("mux", 1);
-        run_case("marks", 1);
+    // a run may name several tests, separated by commas, which follow each other
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
       end
-      "backpressure": run_backpressure();
-      "table": begin
-        run_case("table_rewrite", 1);
-        run_case("pattern_change", 1);
-        run_case("grade_limits", 1);
-        // The second scan of pattern_load must get a sample word in its first cycle, whenever it starts.
-        gap_percent = 0;
-        run_case("pattern_load", 1);
-      end
-      "scan_control": run_scan_control();
-      "errors": run_errors();
-      "reset_scan": run_reset_scan();
-      "reset_packets": run_reset_packets();
-      "reset_lists": run_reset_lists();
-      "reset_random": run_reset_random();
-      "reset_crossing": run_reset_crossing();
-      "reset_ready": run_reset_ready();
-      "reset_held": run_reset_held();
-      "cut_list": run_cut_list();
-      "lock_after_start": run_lock_after_start();
-      "stop_records": run_stop_records();
-      default: fail({"unknown test '", test_name, "'"});
-    endcase
+    end
+    names.push_back(test_name.substr(start, test_name.len() - 1));
+
+    foreach (names[n]) begin
+      string name;
+      name = names[n];
+      if (names.size() > 1) note({"test ", name});
+      case (name)
+        "workload": run_workload();
+        "mux": begin
+          run_case("mux", 1);
+          run_case("marks", 1);
+        end
+        "backpressure": run_backpressure();
+        "table": begin
+          run_case("table_rewrite", 1);
+          run_case("pattern_change", 1);
+          run_case("grade_limits", 1);
+          // The second scan of pattern_load must get a sample word in its first cycle, whenever it starts.
+          gap_percent = 0;
+          run_case("pattern_load", 1);
+        end
+        "scan_control": run_scan_control();
+        "errors": run_errors();
+        "reset_scan": run_reset_scan();
+        "reset_packets": run_reset_packets();
+        "reset_lists": run_reset_lists();
+        "reset_random": run_reset_random();
+        "reset_crossing": run_reset_crossing();
+        "reset_ready": run_reset_ready();
+        "reset_held": run_reset_held();
+        "cut_list": run_cut_list();
+        "lock_after_start": run_lock_after_start();
+        "stop_records": run_stop_records();
+        default: fail({"unknown test '", name, "'"});
+      endcase
+    end
 
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
