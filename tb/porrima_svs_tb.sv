@@ -179,6 +179,7 @@ module porrima_svs_tb;
   int fab_resets = 0;
   realtime core_reset_at = 0;
   realtime core_release_at = 0;
+  realtime fab_reset_at = 0;
   bit inhibit_from_reset = 0;
 
   // The caller places the assertion. It never falls on a clock edge.
@@ -192,6 +193,7 @@ module porrima_svs_tb;
     if (fab) begin
       rst_fab_n = 0;
       fab_resets++;
+      fab_reset_at = $realtime;
       s_axis_tvalid = 0;
     end
     if (core && inhibit_from_reset) begin
@@ -256,12 +258,36 @@ module porrima_svs_tb;
     // reset behaviour at the stream ports
     if (!rst_fab_n && s_axis_tready !== 1'b0) fail("s_axis_tready high in rst_fab_n");
     if (!rst_fab_n && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid high in rst_fab_n");
-    // the host side sees rst_core_n through a synchronizer, so a few clk_fab cycles are allowed
-    if (!rst_core_n && $realtime - core_reset_at > 100.0 && s_axis_tready !== 1'b0) fail("s_axis_tready high in rst_core_n");
 
     if (reset_seen && rst_core_n && rst_fab_n && $isunknown({wr_inhibit, s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tlast, scan_out}))
       fail("unknown value on an output after reset");
   end
+
+  // s_axis handshakes, sampled 0.1 ns ahead of each rising clk_fab edge, where no reset edge falls
+  realtime fab_edge_at = 0;
+  int abandoned_beats = 0;
+
+  initial begin
+    #10.971;
+    forever begin
+      check_fab_edge();
+      #20.0;
+    end
+  end
+
+  // A beat may still be taken at the first edge after rst_core_n falls, and is then abandoned.
+  function automatic void check_fab_edge();
+    bit first_edge = rst_fab_n && core_resets > 0 && core_reset_at > fab_edge_at;
+    if ((!rst_core_n || !rst_fab_n) && s_axis_tready === 1'b1) begin
+      if (!rst_core_n && first_edge) begin
+        if (s_axis_tvalid === 1'b1) abandoned_beats++;
+      end else begin
+        fail($sformatf("s_axis_tready high at a clk_fab edge %0.1f ns after %s fell",
+                       $realtime + 0.1 - (rst_fab_n ? core_reset_at : fab_reset_at), rst_fab_n ? "rst_core_n" : "rst_fab_n"));
+      end
+    end
+    fab_edge_at = $realtime + 0.1;
+  endfunction
 
   always @(posedge clk_fab) begin
     if (m_take && m_take_epoch == fab_resets && rst_fab_n) receive_beat(m_data_q, m_last_q);
@@ -276,10 +302,20 @@ module porrima_svs_tb;
   bit rx_cut [$];
   realtime rx_at [$];
   realtime open_at = 0;
+  bit shown = 0;
+  realtime shown_at = 0;
   int rx_type_count [256];
   int lost_open_packets = 0;
   bit compare_on = 0;
   bit cut_allowed = 0;
+
+  // header waiting at the port
+  always @(negedge clk_fab) begin
+    if (!shown && open_packet.size() == 0 && m_axis_tvalid === 1'b1 && rst_fab_n) begin
+      shown = 1;
+      shown_at = $realtime;
+    end
+  end
 
   function automatic bit known_type(logic [7:0] kind);
     return kind inside {8'h81, 8'h82, 8'h83, 8'h84};
@@ -294,7 +330,21 @@ module porrima_svs_tb;
     foreach (rx_type_count[i]) rx_type_count[i] = 0;
   endfunction
 
+  // Each type has a fixed length or range of lengths.
+  function automatic bit header_fits(logic [31:0] header);
+    int length = int'(header[15:0]);
+    if (header[23:16] != 0) return 0;
+    case (header[31:24])
+      8'h81: return length == 8;
+      8'h82: return length >= 32 && length <= 2048 && length % 32 == 0;
+      8'h83: return length == 256;
+      default: return length >= 1 && length <= 512;
+    endcase
+  endfunction
+
+  // A packet cut where its last word was due carries that word as ABORT without tlast, then a second ABORT.
   function automatic void receive_beat(logic [31:0] data, logic last);
+    int length;
     if (open_packet.size() == 0) begin
       if (data == ABORT_WORD) begin
         fail("ABORT word with no packet open");
@@ -304,20 +354,34 @@ module porrima_svs_tb;
         fail($sformatf("m_axis packet starts with %08h, which is no packet header", data));
         return;
       end
-    end else if (open_packet.size() == int'(open_packet[0][15:0]) + 1) begin
-      fail($sformatf("packet %08h carries more words than its header gives", open_packet[0]));
+      if (!header_fits(data)) fail($sformatf("packet header %08h gives a length that its type does not allow", data));
+      open_at = $realtime;
+    end else begin
+      length = int'(open_packet[0][15:0]);
+      if (open_packet.size() > length + 1 ||
+          (open_packet.size() == length + 1 && !(open_packet[length] == ABORT_WORD && data == ABORT_WORD && last)))
+        fail($sformatf("packet %08h carries more words than its header gives", open_packet[0]));
     end
-    if (open_packet.size() == 0) open_at = $realtime;
     open_packet.push_back(data);
     if (last) close_packet();
+  endfunction
+
+  // A cut packet must have been open or waiting at the port while rst_core_n was low.
+  function automatic bit core_reset_in_packet();
+    if (core_resets == 0) return 0;
+    return rst_core_n !== 1'b1 || core_reset_at >= shown_at || core_release_at >= shown_at;
   endfunction
 
   function automatic void close_packet();
     int size = open_packet.size();
     logic [31:0] header = open_packet[0];
-    bit cut = size >= 2 && open_packet[size - 1] == ABORT_WORD && size - 2 < int'(header[15:0]);
-    if (!cut && int'(header[15:0]) != size - 1)
-      fail($sformatf("packet %08h has %0d payload words, its header gives %0d", header, size - 1, header[15:0]));
+    int length = int'(header[15:0]);
+    bit cut = size - 1 != length;
+    if (cut && open_packet[size - 1] != ABORT_WORD)
+      fail($sformatf("packet %08h ends after %0d payload words, its header gives %0d, and its last word is not ABORT", header,
+                     size - 1, length));
+    else if (cut && !core_reset_in_packet())
+      fail($sformatf("packet %08h cut after %0d of %0d payload words with no rst_core_n applied", header, size - 1, length));
     rx_first.push_back(rx_words.size());
     rx_size.push_back(size);
     rx_cut.push_back(cut);
@@ -328,6 +392,7 @@ module porrima_svs_tb;
       note($sformatf("m_axis %s packet %08h, %0d words%s, then %08h %08h", packet_name(header[31:24]), header, size,
                      cut ? " cut" : "", size > 1 ? open_packet[1] : 0, size > 2 ? open_packet[2] : 0));
     open_packet.delete();
+    shown = 0;
     if (cut) begin
       if (compare_on && !cut_allowed) fail($sformatf("packet %08h cut by ABORT in a compared run", header));
     end else if (compare_on) begin
@@ -337,6 +402,7 @@ module porrima_svs_tb;
 
   // rst_fab_n drops a packet in progress, and the next one starts with a header
   always @(negedge rst_fab_n) begin
+    shown = 0;
     if (open_packet.size() != 0) begin
       lost_open_packets++;
       if (compare_on) fail($sformatf("packet %08h cut by rst_fab_n in a compared run", open_packet[0]));
@@ -613,6 +679,36 @@ module porrima_svs_tb;
     packet = words;
     send_packet(ok);
     if (!ok) fail("a bench packet was cut by rst_fab_n where none was planned");
+  endtask
+
+  // Called at a rising clk_fab edge plus 1 ns, and returns at the same point. A beat not taken stays offered.
+  task automatic offer_beat(logic [31:0] data, logic last, int patience, output bit taken);
+    s_axis_tdata = data;
+    s_axis_tlast = last;
+    s_axis_tvalid = 1;
+    taken = 0;
+    for (int cycle = 0; cycle < patience && !taken; cycle++) begin
+      #18.9;
+      taken = s_axis_tready === 1'b1 && rst_fab_n;
+      @(posedge clk_fab);
+      #1;
+    end
+    if (taken) begin
+      tx_taken_at = $realtime - 1.0;
+      s_axis_tvalid = 0;
+      s_axis_tlast = 0;
+    end
+  endtask
+
+  task automatic send_two(logic [31:0] first, logic [31:0] second, int gap);
+    bit taken;
+    @(posedge clk_fab);
+    #1;
+    offer_beat(first, 1, 1000, taken);
+    repeat (gap) @(posedge clk_fab);
+    if (gap > 0) #1;
+    if (taken) offer_beat(second, 1, 1000, taken);
+    if (!taken) fail($sformatf("s_axis stalled in the pair %08h, %08h", first, second));
   endtask
 
   function automatic void measure_point();
@@ -1133,7 +1229,7 @@ module porrima_svs_tb;
     while (rx_type_count[8'h82] <= cut_dump && cycles_fab < limit) @(posedge clk_fab);
     dump = find_packet(8'h82, cut_dump);
     if (dump < 0) fail("the dump in progress at rst_core_n never closed");
-    else if (!rx_cut[dump]) fail("the dump in progress at rst_core_n did not end with the ABORT word");
+    else if (!rx_cut[dump]) fail("the dump in progress at rst_core_n ended whole, with tlast at its header's length");
   endtask
 
   function automatic void update_packet(int count);
@@ -1558,6 +1654,405 @@ module porrima_svs_tb;
     run_case("post_reset", 0);
   endtask
 
+  // STATUS words after rst_core_n, with no table and the given register word
+  function automatic void check_reset_answer(int packet_index, logic [31:0] registers, string when);
+    logic [31:0] word [8];
+    for (int i = 0; i < 8; i++) word[i] = rx_words[rx_first[packet_index] + 1 + i];
+    if ((word[0] & ~32'h8) != 32'h10 || word[1] != 0 || word[2] != 0 || word[3] != 0 || word[4] != 0 || word[5] != 0 ||
+        word[6] != 0 || word[7] != registers)
+      fail($sformatf("%s: STATUS %08h %08h %08h %08h %08h %08h %08h %08h, expected the reset state with word 7 %08h", when,
+                     word[0], word[1], word[2], word[3], word[4], word[5], word[6], word[7], registers));
+  endfunction
+
+  function automatic logic [31:0] register_word(int offset, int window, int shift, int reassign);
+    return (32'(sync_len) << 24) | (32'(reassign) << 16) | (32'(shift) << 12) | (32'(window) << 8) | 32'(offset);
+  endfunction
+
+  // rst_core_n alone at points across a clk_fab cycle, with STATUS offered from the edge after it or the edge before it
+  task automatic run_reset_ready();
+    bit taken;
+    int packet_index;
+    int count_before;
+    int answers;
+    int expected;
+    realtime phase;
+
+    random_reset(1, 1);
+    clear_received();
+    setup_scans(48);
+
+    // offered from the first edge after the fall
+    for (int step = 0; step < 16; step++) begin
+      wait_idle_output(20);
+      count_before = rx_type_count[8'h81];
+      @(posedge clk_fab);
+      #(0.6 + 1.2 * step);
+      fork
+        pulse_reset(1, 0, RESET_NS);
+      join_none
+      wait (rst_core_n === 1'b0);
+      phase = core_reset_at - fab_edge_at;
+      @(posedge clk_fab);
+      #1;
+      offer_beat(32'h0900_0000, 1, 500, taken);
+      wait (rst_core_n === 1'b1);
+      if (!taken) begin
+        fail($sformatf("STATUS offered after rst_core_n fell %0.1f ns into a clk_fab cycle was never taken", phase));
+        continue;
+      end
+      if (tx_taken_at < core_release_at)
+        fail($sformatf("STATUS taken %0.1f ns after rst_core_n fell %0.1f ns into a clk_fab cycle, while it was low",
+                       tx_taken_at - core_reset_at, phase));
+      wait_answer(8'h81, count_before, packet_index);
+      if (packet_index < 0) fail($sformatf("STATUS offered in rst_core_n, which fell %0.1f ns into a clk_fab cycle, got no answer", phase));
+      else check_reset_answer(packet_index, register_word(0, 2, 2, 8), "STATUS offered in rst_core_n");
+    end
+
+    // offered at the edge before the fall, so the first edge after it may still take the beat
+    for (int step = 0; step < 15; step++) begin
+      int resets_before = core_resets;
+      wait_idle_output(20);
+      count_before = rx_type_count[8'h81];
+      @(posedge clk_fab);
+      #1;
+      fork
+        begin
+          #(0.6 + 1.2 * step);
+          pulse_reset(1, 0, RESET_NS);
+        end
+      join_none
+      offer_beat(32'h0900_0000, 1, 500, taken);
+      wait (core_resets > resets_before && rst_core_n === 1'b1);
+      expected = (taken && tx_taken_at < core_release_at) ? 1 : 2;
+      read_status();
+      wait_idle_output(50);
+      answers = rx_type_count[8'h81] - count_before;
+      for (int p = find_packet(8'h81, count_before); p >= 0 && p < rx_first.size(); p++)
+        if (rx_cut[p]) fail("a STATUS answer after rst_core_n was cut");
+      if (!taken) fail("STATUS offered at the edge before rst_core_n was never taken");
+      else if (answers != expected)
+        fail($sformatf("STATUS taken %0.1f ns after rst_core_n fell and a STATUS after the reset gave %0d answers, expected %0d",
+                       tx_taken_at - core_reset_at, answers, expected));
+    end
+    note($sformatf("%0d beats taken at the first clk_fab edge after rst_core_n and abandoned", abandoned_beats));
+  endtask
+
+  function automatic logic [7:0] held_address(int index);
+    logic [7:0] addresses [4] = '{8'h00, 8'h03, 8'h05, 8'h06};
+    return addresses[index % 4];
+  endfunction
+
+  function automatic int held_value(int index);
+    int round = index / 4;
+    int windows [3] = '{1, 3, 4};
+    case (index % 4)
+      0: return 1 + round;
+      1: return windows[round % 3];
+      2: return 3 + round % 13;
+      default: return 20 + round;
+    endcase
+  endfunction
+
+  // Commands queued behind a waiting START, and the beats held in the host side, when rst_core_n falls alone
+  task automatic run_reset_held();
+    logic [31:0] words [$];
+    bit ends [$];
+    int first_write;
+    int index;
+    int acting;
+    int counts [256];
+    int packet_index;
+    bit taken;
+    bit header_held;
+    int registers [4];
+
+    for (int round = 0; round < 6; round++) begin
+      random_reset(1, 1);
+      clear_received();
+      setup_scans(48);
+      start_scan(1000);
+      wait_scan(1);
+      start_scan(5);
+
+      // queue behind the waiting START
+      words.delete();
+      ends.delete();
+      if (round % 3 == 1) begin
+        words.push_back(32'h0700_0200);
+        ends.push_back(1);
+        words.push_back(32'h0900_0000);
+        ends.push_back(1);
+      end
+      if (round % 3 == 2) begin
+        words.push_back(32'h0200_0014);
+        ends.push_back(0);
+        words.push_back(32'h0000_00FF);
+        ends.push_back(1);
+      end
+      first_write = words.size();
+      for (int i = 0; i < 40; i++) begin
+        words.push_back(32'h0100_0000 | 32'(held_address(i)));
+        ends.push_back(0);
+        words.push_back(32'(held_value(i)));
+        ends.push_back(1);
+      end
+
+      @(posedge clk_fab);
+      #1;
+      index = 0;
+      taken = 1;
+      while (index < words.size() && taken) begin
+        offer_beat(words[index], ends[index], 40, taken);
+        if (taken) index++;
+      end
+      if (taken || index < first_write) begin
+        fail($sformatf("s_axis_tready did not fall behind a waiting START (%0d beats taken)", index));
+        return;
+      end
+      header_held = ends[index - 1];
+      acting = header_held ? (index - first_write) / 2 : (index - first_write) / 2 + 1;
+      foreach (counts[kind]) counts[kind] = rx_type_count[kind];
+      if (header_held) note($sformatf("%0d beats taken behind the waiting START, header of REG_WRITE %0d held", index, acting));
+      else note($sformatf("%0d beats taken behind the waiting START, data word of REG_WRITE %0d held", index, acting - 1));
+
+      // the held beat stays offered through the reset
+      #(0.6 + 3.1 * round);
+      pulse_reset(1, 0, RESET_NS);
+      @(posedge clk_fab);
+      #1;
+      offer_beat(words[index], ends[index], 500, taken);
+      if (taken && header_held) offer_beat(words[index + 1], ends[index + 1], 500, taken);
+      if (taken && !header_held) begin
+        offer_beat(words[index + 1], ends[index + 1], 500, taken);
+        if (taken) offer_beat(words[index + 2], ends[index + 2], 500, taken);
+      end
+      if (!taken) begin
+        fail("s_axis stalled after rst_core_n");
+        return;
+      end
+
+      // only the REG_WRITE taken after the reset acts
+      registers = '{0, 2, 2, 8};
+      registers[acting % 4] = held_value(acting);
+      read_status();
+      packet_index = find_whole(8'h81, counts[8'h81]);
+      if (packet_index >= 0)
+        check_reset_answer(packet_index, register_word(registers[0], registers[1], registers[2], registers[3]),
+                           $sformatf("REG_WRITE %0d after rst_core_n, round %0d", acting, round));
+      read_status();
+      wait_idle_output(100);
+      if (rx_type_count[8'h81] != counts[8'h81] + 2 || rx_type_count[8'h82] != counts[8'h82] ||
+          rx_type_count[8'h83] != counts[8'h83] || rx_type_count[8'h84] != counts[8'h84])
+        fail($sformatf("round %0d: %0d STATUS, %0d MAP_DUMP and %0d other packets after rst_core_n, for two STATUS sent after it",
+                       round, rx_type_count[8'h81] - counts[8'h81], rx_type_count[8'h82] - counts[8'h82],
+                       rx_type_count[8'h83] + rx_type_count[8'h84] - counts[8'h83] - counts[8'h84]));
+    end
+  endtask
+
+  function automatic logic [31:0] list_entry(int wedge);
+    return (32'(servo_track + wedge % 2) << 9) | 32'(wedge % 512);
+  endfunction
+
+  // Eight bad wedges on alternating tracks give a list of eight one-wedge rewrites at the scan's end.
+  task automatic list_scan();
+    random_reset(1, 1);
+    clear_received();
+    setup_scans(40);
+    set_register(8'h03, 1);
+    servo_track = 8;
+    servo_alternate = 1;
+    servo_marks = 8;
+    start_scan(8);
+    wait_scan(1);
+    start_servo(0, servo_scan_words(8));
+  endtask
+
+  task automatic stop_servo();
+    servo_stop = 1;
+    wait (!servo_running);
+    servo_stop = 0;
+  endtask
+
+  // Returns 1 for a whole list, 0 for a cut one and -1 for none.
+  function automatic int check_list_packet(string when);
+    int list_index = find_packet(8'h84, 0);
+    int size;
+    int length;
+    int entries;
+    string kind;
+    if (list_index < 0) return -1;
+    size = rx_size[list_index];
+    length = int'(rx_words[rx_first[list_index]][15:0]);
+    if (rx_words[rx_first[list_index]] != 32'h8400_0008) begin
+      fail($sformatf("%s: REWRITE_LIST header %08h, expected 84000008", when, rx_words[rx_first[list_index]]));
+      return 0;
+    end
+    if (find_packet(8'h84, 1) >= 0) fail($sformatf("%s: a second REWRITE_LIST", when));
+    if (!rx_cut[list_index]) entries = length;
+    else if (size - 1 == length + 1) entries = length - 1;
+    else entries = size - 2;
+    kind = "whole";
+    if (rx_cut[list_index]) kind = "cut";
+    for (int j = 0; j < entries; j++)
+      if (rx_words[rx_first[list_index] + 1 + j] != list_entry(j)) begin
+        fail($sformatf("%s: %s REWRITE_LIST entry %0d is %08h, expected %08h", when, kind, j, rx_words[rx_first[list_index] + 1 + j],
+                       list_entry(j)));
+        break;
+      end
+    return rx_cut[list_index] ? 0 : 1;
+  endfunction
+
+  // rst_core_n alone in 5 ns steps across the last entries of a REWRITE_LIST, and across its hand-over
+  task automatic run_cut_list();
+    realtime anchor;
+    realtime fifth;
+    realtime span;
+    realtime header_delay;
+    int steps;
+    int outcome;
+    int tally [3];
+
+    list_scan();
+    wait (servo_word >= LEAD_WORDS + 7 * 40);
+    anchor = $realtime;
+    wait (shown);
+    header_delay = shown_at - anchor;
+    wait (open_packet.size() >= 6);
+    fifth = $realtime;
+    wait (rx_type_count[8'h84] == 1);
+    span = $realtime - fifth;
+    if (check_list_packet("list without a reset") != 1) fail("the list without a reset was not whole");
+    wait (!servo_running);
+    note($sformatf("list header %0.1f ns after the last mark word, last entry %0.1f ns after the fifth", header_delay, span));
+
+    // across the last three entries and just past the list
+    steps = int'(span / 5.0) + 8;
+    tally = '{0, 0, 0};
+    for (int step = 0; step < steps; step++) begin
+      list_scan();
+      wait (open_packet.size() >= 6 && open_packet[0][31:24] == 8'h84);
+      #(5.0 * step + 0.3);
+      pulse_reset(1, 0, RESET_NS);
+      stop_servo();
+      wait_idle_output(50);
+      outcome = check_list_packet($sformatf("rst_core_n %0.0f ns after the fifth entry", 5.0 * step));
+      tally[outcome + 1]++;
+    end
+    note($sformatf("resets after the fifth entry: %0d cut lists, %0d whole, %0d none", tally[1], tally[2], tally[0]));
+
+    // across the hand-over of the list
+    tally = '{0, 0, 0};
+    for (int step = 0; step < 60; step++) begin
+      list_scan();
+      wait (servo_word >= LEAD_WORDS + 7 * 40);
+      #(header_delay - 200.0 + 5.0 * step);
+      pulse_reset(1, 0, RESET_NS);
+      stop_servo();
+      wait_idle_output(50);
+      outcome = check_list_packet($sformatf("rst_core_n %0.0f ns from the list header", 5.0 * step - 200.0));
+      tally[outcome + 1]++;
+    end
+    note($sformatf("resets across the hand-over: %0d cut lists, %0d whole, %0d none", tally[1], tally[2], tally[0]));
+  endtask
+
+  // START, then STATUS or STOP a few clk_fab cycles behind it, after a scan that found marks
+  task automatic run_lock_after_start();
+    int count_before;
+    int packet_index;
+    logic [31:0] word0;
+
+    random_reset(1, 1);
+    clear_received();
+    setup_scans(48);
+    servo_alternate = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      servo_scan(30, 2);
+      if (!status[0][5]) fail("a scan that found marks ended with lock 0");
+      count_before = rx_type_count[8'h81];
+      send_two(32'h0400_0003, 32'h0900_0000, gap);
+      wait_answer(8'h81, count_before, packet_index);
+      if (packet_index < 0) begin
+        fail("no STATUS answer behind START");
+        return;
+      end
+      word0 = rx_words[rx_first[packet_index] + 1];
+      if (word0[5] || rx_words[rx_first[packet_index] + 2] != 0 || rx_words[rx_first[packet_index] + 3] != 0 ||
+          rx_words[rx_first[packet_index] + 4] != 0)
+        fail($sformatf("STATUS %0d cycles behind START: word 0 %08h, words 1 to 3 %0d %0d %0d, before any mark", gap, word0,
+                       rx_words[rx_first[packet_index] + 2], rx_words[rx_first[packet_index] + 3], rx_words[rx_first[packet_index] + 4]));
+      read_status();
+      if (status[0][5]) fail($sformatf("second STATUS behind START shows lock: word 0 %08h", status[0]));
+      send('{32'h0500_0000});
+      wait_scan(0);
+      if (status[0][5]) fail($sformatf("STATUS after STOP of a scan without marks shows lock: word 0 %08h", status[0]));
+    end
+
+    for (int gap = 0; gap < 4; gap++) begin
+      servo_scan(30, 2);
+      send_two(32'h0400_0003, 32'h0500_0000, gap);
+      wait_scan(0);
+      if (status[0][5] || status[1] != 0)
+        fail($sformatf("STOP %0d cycles behind START: word 0 %08h, %0d records, for a scan without marks", gap, status[0], status[1]));
+    end
+  endtask
+
+  // STOP from 3 sample words before to 4 after the second and third marks, and the counts against the map and histograms
+  task automatic run_stop_records();
+    int wedge_words [3] = '{40, 44, 48};
+    int packet_index;
+    int hist_before;
+    int entries;
+    longint counted;
+    int tally [5];
+
+    tally = '{0, 0, 0, 0, 0};
+    foreach (wedge_words[w]) begin
+      for (int mark = 1; mark <= 2; mark++) begin
+        for (int offset = -3; offset <= 4; offset++) begin
+          random_reset(1, 1);
+          clear_received();
+          setup_scans(wedge_words[w]);
+          servo_track = 10;
+          servo_alternate = 1;
+          servo_marks = 4;
+          start_scan(4);
+          wait_scan(1);
+          start_servo(0, servo_scan_words(4));
+          wait (servo_word >= LEAD_WORDS + mark * wedge_words[w] + offset);
+          send('{32'h0500_0000});
+          wait (!servo_running);
+          wait_scan(0);
+          fab_cycles(100);
+          read_status();
+
+          // map entries of tracks 10 and 11
+          dump_map(10, 2, packet_index);
+          if (packet_index < 0) return;
+          entries = 0;
+          for (int i = 1; i < rx_size[packet_index]; i++)
+            for (int s = 0; s < 16; s++) entries += int'(rx_words[rx_first[packet_index] + i][2 * s +: 2] != 0);
+
+          // histogram total
+          hist_before = rx_type_count[8'h83];
+          send('{32'h0800_0000});
+          wait_answer(8'h83, hist_before, packet_index);
+          if (packet_index < 0) begin
+            fail("no HIST_DUMP answer");
+            return;
+          end
+          counted = 0;
+          for (int i = 1; i < rx_size[packet_index]; i++) counted += rx_words[rx_first[packet_index] + i];
+
+          tally[status[1] > 4 ? 4 : status[1]]++;
+          if (status[1] != entries || status[4] != entries || counted != status[1] - status[2] || status[3] != 0)
+            fail($sformatf("STOP %0d words from mark %0d, WEDGE_WORDS %0d: %0d records, %0d unmatched, %0d outside, but %0d map entries, %0d map updates and %0d histogram counts",
+                           offset, mark, wedge_words[w], status[1], status[2], status[3], entries, status[4], counted));
+        end
+      end
+    end
+    note($sformatf("records after STOP: %0d none, %0d one, %0d two, %0d three, %0d four", tally[0], tally[1], tally[2], tally[3], tally[4]));
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1572,6 +2067,8 @@ module porrima_svs_tb;
 
   // power-on reset, asserted after time 0 so that every asynchronous set and clear sees its edge
   initial begin
+    string names [$];
+    int start = 0;
     #1;
     rst_core_n = 0;
     rst_fab_n = 0;
@@ -1582,30 +2079,49 @@ module porrima_svs_tb;
     reset_seen = 1;
     note($sformatf("run %s, seed %0d, clk_a %0.3f ns", test_name, seed, period_a));
 
-    case (test_name)
-      "workload": run_workload();
-      "mux": begin
-        run_case("mux", 1);
-        run_case("marks", 1);
+    // a run may name several tests, separated by commas, which follow each other
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
       end
-      "backpressure": run_backpressure();
-      "table": begin
-        run_case("table_rewrite", 1);
-        run_case("pattern_change", 1);
-        run_case("grade_limits", 1);
-        // The second scan of pattern_load must get a sample word in its first cycle, whenever it starts.
-        gap_percent = 0;
-        run_case("pattern_load", 1);
-      end
-      "scan_control": run_scan_control();
-      "errors": run_errors();
-      "reset_scan": run_reset_scan();
-      "reset_packets": run_reset_packets();
-      "reset_lists": run_reset_lists();
-      "reset_random": run_reset_random();
-      "reset_crossing": run_reset_crossing();
-      default: fail({"unknown test '", test_name, "'"});
-    endcase
+    end
+    names.push_back(test_name.substr(start, test_name.len() - 1));
+
+    foreach (names[n]) begin
+      string name;
+      name = names[n];
+      if (names.size() > 1) note({"test ", name});
+      case (name)
+        "workload": run_workload();
+        "mux": begin
+          run_case("mux", 1);
+          run_case("marks", 1);
+        end
+        "backpressure": run_backpressure();
+        "table": begin
+          run_case("table_rewrite", 1);
+          run_case("pattern_change", 1);
+          run_case("grade_limits", 1);
+          // The second scan of pattern_load must get a sample word in its first cycle, whenever it starts.
+          gap_percent = 0;
+          run_case("pattern_load", 1);
+        end
+        "scan_control": run_scan_control();
+        "errors": run_errors();
+        "reset_scan": run_reset_scan();
+        "reset_packets": run_reset_packets();
+        "reset_lists": run_reset_lists();
+        "reset_random": run_reset_random();
+        "reset_crossing": run_reset_crossing();
+        "reset_ready": run_reset_ready();
+        "reset_held": run_reset_held();
+        "cut_list": run_cut_list();
+        "lock_after_start": run_lock_after_start();
+        "stop_records": run_stop_records();
+        default: fail({"unknown test '", name, "'"});
+      endcase
+    end
 
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", failures);
