@@ -42,20 +42,20 @@ foreach macro $macros {
   }
   set worst [lindex $paths 0]
   set slack [get_property $worst slack]
+  set endpoint [get_full_name [get_property $worst endpoint]]
+  set points [get_property $worst points]
+  set start_pin [get_full_name [get_property [lindex $points 0] pin]]
+  set start_arrival [get_property [lindex $points 0] arrival]
 
-  # The read as timed: from the falling edge at clk1 to dout1
-  set clock_arrival ""
+  # The read as timed: from the falling edge at clk1 to dout1, which starts
+  # the path. The pin query below ends the life of the path objects above.
+  set clock_arrival [get_property [get_pins $name/clk1] arrival_max_fall]
   set read ""
-  foreach point [get_property $worst points] {
-    set pin_name [get_full_name [get_property $point pin]]
-    if { $pin_name == "$name/clk1" } {
-      set clock_arrival [get_property $point arrival]
-    } elseif { [string match "$name/dout1*" $pin_name] && $clock_arrival != "" } {
-      set read [expr { [get_property $point arrival] - $clock_arrival }]
-    }
+  if { [string match "$name/dout1*" $start_pin] && $clock_arrival != "" } {
+    set read [expr { $start_arrival - $clock_arrival }]
   }
   if { $read == "" } {
-    utl::warn FLW 1406 "$name: no clk1 to dout1 step in its worst read path."
+    utl::warn FLW 1406 "$name: its worst read path does not start at dout1."
     incr failures
     continue
   }
@@ -65,7 +65,7 @@ foreach macro $macros {
     incr failures
   }
   puts [format "%s %s %s %-28s read %.3f ns, worst slack %7.3f ns to %s" $verdict $mode $corner $name $read $slack \
-    [get_full_name [get_property $worst endpoint]]]
+    $endpoint]
 }
 report_checks -through [get_pins -hierarchical *.u_macro/dout1*] -path_delay max -format full_clock_expanded \
   -fields {slew cap} -digits 3
