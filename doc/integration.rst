@@ -392,25 +392,17 @@ What the views do not cover
 - The internal clock crossings and the SRAM read timing, which were signed off
   in the block with the typical-only SRAM model.
 
-Taking release 1.2
+Taking release 1.3
 ------------------
 
-Release 1.2 changes only the grade rule, as a gate-level ECO on the routed
-block (runs/eco.rst). The SoC floorplan stays as it is: the outline and
-every pin with its shapes, supply pins included, are those of the base
-block, and its clock tree and the place of every one of its cells are
-unchanged. The release-to-release receipt
-check compared the ECO's LEF with the base block's, outline and every pin
-shape, and found them equal. The SoC takes, from ``build/flow/views_eco``:
-
-- the new Liberty models (nine files). Every arc is within 5 ps of the base
-  block's, except wr_inhibit's clock-to-output at the slow corner, which is
-  6.1 ps later in func_a and func_b, so that output must be timed again,
-- the new netlist, porrima_svs.v, which has 44 more cells inside u_grade,
-- the new SPEF of each corner, and
-- the new GDS for the merge.
-
-The LEF may be taken again or kept, since it is equal in outline and pins.
-The SoC SDCs are written again from the ECO database, and the closure SDCs
-are unchanged. Any flat SoC timing run must be repeated with the new netlist
-and SPEF.
+Release 1.3 is a new layout of the whole block from the same floorplan
+scripts, with the grade rule of release 1.2 and the host-side fixes in its
+RTL (doc/interface.rst, Packets out and Resets). Every view is new: the SoC
+takes the Liberty models, netlist, SPEF, GDS, LEF and SDCs from
+``build/flow/views`` of the release build, and repeats any flat SoC timing
+run. The outline, pin order and pin sides are set by the same scripts, but
+the LEF was not compared with release 1.2's views, so the SoC floorplan must
+be checked against the new LEF. Two port rules changed: s_axis_tready now
+falls with rst_core_n itself, not at a clk_fab edge, and a cut output packet
+ends with one or two ABORT words so that its tlast falls on a word other than
+its header's length.

@@ -336,17 +336,25 @@ Half-cycle read
 
 The kit model returns read data 3 ns after the falling edge, and the wrapper
 registers it at the next rising edge. In format A that leaves half a period,
-6.25 ns. The falling edge arrives about 0.5 ns late because the mux cells
-stretch the high phase (1.55 ns falling against 1.06 ns rising through
-sdlclkp, OR and scan mux). We budget the read at the model's 3 ns, not the
-typical Liberty's 0.4 ns, so::
+6.25 ns. We budget the read at the model's 3 ns, not the typical Liberty's 0.4
+ns. The flow's run-time SRAM views carry that read (3.000 ns at the lightest
+load, with the table's own slope above it), and the sign-off command and the
+flow time the macros with those views, derated by 10% like any typical-only
+view.
 
-    6.25 - 0.50 (duty) - 3.00 x 1.10 (read, derated) - 0.40 (uncertainty)
-         - 0.46 (setup) - 0.60 (dout wire and input slew) = 0.99 ns
+The falling edge arrives late because the mux cells stretch the high phase
+(at ss, 1.76 ns falling against 1.06 ns rising from the clk_a pin through the
+port buffer, sdlclkp, OR and scan mux). On the routed block of release 1.3
+(pass 19), the worst read at ss in format A is bank 2's::
 
-The register sits at the macro's dout pins on the macro's own clock branch, so
-skew between them is small. Figures that rest on the typical-only SRAM view
-are estimates.
+    6.25 - 0.99 (macro's falling edge after the register's rising edge)
+         - 3.31 (read, derated) - 0.31 (dout wire) - 0.40 (uncertainty)
+         - 0.48 (setup) + 0.16 (reconvergence) = 0.92 ns
+
+The registers sit near the macro's dout pins, but the tree builder clocks
+them from the register tree and the macro's clock pin from a leaf buffer of
+its own, so the other 0.29 ns of the 0.99 ns is tree skew. Figures that rest
+on the typical-only SRAM view are estimates.
 
 Map update loop
 ~~~~~~~~~~~~~~~

@@ -297,3 +297,23 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0, no open net
      - 44 cells added
      - pass15.rst
+   * - pass 18
+     - bb21fe4
+     - clock tree on 8 threads, SRAM views at 3 ns; read paths probed at the tree (worst +1.193 ns, func_a, ss, placement parasitics); restarted from synthesis by a mid-run commit and stopped
+     - +0.42 (flow, tree stage)
+     - 0.00
+     - +0.05 (flow, tree stage)
+     - \-
+     - \-
+     - \-
+     - pass18.rst
+   * - pass 19
+     - c71a508, then 9910723
+     - ``make finish views`` on 7 threads from a fresh clone, then ``make signoff``: SIGNOFF PASS (29), own scripts 9 of 10 (clk_fab insertion 3.557 ns)
+     - +0.883 (sign-off, ss)
+     - 0.000
+     - +0.041 (shift, ff)
+     - 0
+     - 0 router markers, drc 0
+     - 36,218 cells synthesized, 0.352 mm2 cells
+     - pass18.rst

@@ -1,0 +1,147 @@
+Passes 18 and 19: SRAM reads at 3 ns, and release 1.3
+=====================================================
+
+Both passes ran on a new machine of the same kind, with the build folders
+under /var/cache and started empty.
+
+Pass 18: the read budget on a trial tree
+----------------------------------------
+
+Until release 1.2 the SRAM read paths were timed with the kit's Liberty,
+whose clock-to-dout is 0.34 to 0.53 ns, where the kit's Verilog model takes 3
+ns and the plan budgets 3 ns, derated by 10% (Porrima-SVS plan, Half-cycle
+read). From bb21fe4 on, sram_views.py writes the flow's run-time SRAM views
+with every read arc moved up so that its lightest load gives 3.000 ns and
+heavier loads keep the table's slope (3.000, 3.029 and 3.145 ns for the
+256x32, 3.146 ns at the heaviest load for the 512x32), and the sign-off
+configuration gives the macros those views at every corner.
+
+Pass 18 built bb21fe4 (release 1.2's RTL with the grade rule folded in, and
+the new views) to the clock tree on 8 threads in the main checkout, to see
+whether the read paths needed a change to the floorplan or the tree before
+the release build. A probe session on 4_cts.odb (func_a SDC, ss cells,
+placement parasitics, propagated clocks) read the worst read path of each
+macro::
+
+    u_grade.u_histogram.u_macro   dout1   1.490
+    u_grade.u_thresholds.u_macro  dout1   1.403
+    u_map.u_bank0.u_macro         dout1   1.193
+    u_map.u_bank1.u_macro         dout1   1.458
+    u_map.u_bank2.u_macro         dout1   1.280
+    u_map.u_bank3.u_macro         dout1   1.434
+    u_rewrite.u_list0.u_macro     dout1   4.928
+    u_rewrite.u_list1.u_macro     dout1   3.242
+
+The worst, bank 0, ran from the falling edge at the macro's clk1 (9.906 ns,
+0.5 ns of it the mux's stretched high phase) through a 3.323 ns read to the
+register's D at 13.229 ns, against a rising edge at the register of 15.080
+ns, less 0.400 ns uncertainty and 0.421 ns setup, plus 0.162 ns of
+reconvergence credit. Only port 1 of each macro is read. The estimate that
+the read would miss by 0.35 to 0.51 ns rested on pass 5b's clock trees, which
+have since been rebuilt, so no change was made to the floorplan or the tree.
+
+The run went on to routing, but the RTL fixes of release 1.3 were committed
+in the same checkout while it ran, and the flow's next sub-make took the new
+RTL as a changed input and started again from synthesis. It was stopped at
+global placement, and its databases were not used. The release build ran in
+a clone of its own instead.
+
+Pass 19: release 1.3
+--------------------
+
+A fresh clone of c71a508 (the RTL fixes, the SRAM views at 3 ns, and the
+grade rule in the RTL), with an empty build folder, ran ``make finish views
+NUM_CORES=7`` from 10:24 to 12:00 UTC, beside pass 18's run and the RTL
+function checks for part of that time. The flow's stage log sums to 3,956 s,
+2,530 s of it in detailed routing. The clone then took 9910723 (the bench
+with the new runs, and the own script ``make sram-reads``) and ran ``make
+signoff NUM_CORES=12`` from 12:00 to 12:45, which found every stage current
+and ran the sign-off command and the own scripts. The first trial of
+sram_reads.tcl stopped with a segmentation fault, since a pin query had freed
+the path objects it was still reading, so the script in the clone's work tree
+was the one committed as 912a55a.
+
+Sign-off: **SIGNOFF PASS porrima_svs: 29 passed**; not applicable: frozen,
+rebuilt, levels, faults, record. The macros were timed with the run-time
+views, whose read is 3 ns (the sessions' library lists name
+build/flow/sram_views). Own scripts: 9 of 10 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (pass 15, base block)
+     - Pass 19
+   * - setup, func_a at ss (ns)
+     - +0.596
+     - +0.883
+   * - worst SRAM read, func_a at ss (ns)
+     - not timed at 3 ns
+     - +0.924 (bank 2)
+   * - hold, worst (ns)
+     - +0.042 (shift, ff)
+     - +0.041 (shift, ff)
+   * - clk_core insertion / skew, func_a (ns)
+     - 3.449 / 0.490
+     - 3.459 / 0.502
+   * - clk_fab insertion / skew, func_a (ns)
+     - 3.214 / 0.529
+     - **3.557** / 0.569
+   * - static drop, VDD
+     - 0.343%
+     - 0.345%
+   * - synthesized cells
+     - 36,025 (release 1.1)
+     - 36,218
+   * - power, workload (mW)
+     - 121.36
+     - 123.0
+
+The clock report failed on clk_fab's insertion in all three modes::
+
+    func_a fab      888      2     3.557    2.988    0.569  FAIL (latest at u_rewrite.u_list1.u_macro/clk1)
+    shift  fab      888      2     3.577    3.008    0.569  FAIL (latest at u_rewrite.u_list1.u_macro/clk1)
+
+The late pin hangs below clkbuf_3_5_0_clk_fab_int_regs_t2_t3, which drives
+three twins of a branch buffer spread from x = 1,791 to 2,065 um, 800 um east
+of it, over 1,577 um of wire (0.307 pF). In the slow SPEF that net has 0.279
+ns of wire delay to the far twin and a 0.604 ns slew at its input, so the
+twin takes 0.573 ns. The net carries no trunk rule, and route.guide gives it
+55 met1 and 30 met2 guides of 113, although the platform's FASTROUTE_TCL sets
+met3 as the lowest layer of clock nets: the routed net has 587 um on met1, 54
+on met2, 386 on met3 and 549 on met4. Why the global router gave a clock net
+lower layers was not found. The next attempt is to route every clock net of
+the tree no lower than met3 (or give the branch nets the trunk rule), and to
+check the guides before detailed routing.
+
+Bench runs of the fixes
+-----------------------
+
+Each of the five new tests was run on release 1.2's RTL (with the grade rule,
+before the fixes) and failed, then passed on the fixed RTL. Lines from the
+failing runs, with ``+keep_going``:
+
+- reset_ready: ``s_axis_tready high at a clk_fab edge 39.4 ns after
+  rst_core_n fell`` (62 lines) and ``STATUS taken 39.4 ns after rst_core_n
+  fell 0.6 ns into a clk_fab cycle, while it was low`` (16).
+- reset_held: ``REG_WRITE 9 after rst_core_n, round 0: STATUS 00000018 ...
+  1a082403, expected the reset state with word 7 1a082400``, in 6 of 6
+  rounds.
+- cut_list: ``rst_core_n 80 ns after the fifth entry: whole REWRITE_LIST
+  entry 7 is ff000000, expected 00001207`` in 16 of 56 resets, and 4 lines of
+  ``ABORT word with no packet open``.
+- lock_after_start: ``STATUS 0 cycles behind START: word 0 00000025`` for
+  gaps of 0 to 3 cycles, and ``STOP 0 cycles behind START: word 0 00000024,
+  0 records, for a scan without marks``.
+- stop_records: 14 of 48 scans, for example ``STOP -1 words from mark 1,
+  WEDGE_WORDS 40: 0 records, ... but 1 map entries, 1 map updates and 1
+  histogram counts``.
+
+On the old RTL seven of the twelve bench runs fail, six old ones among them,
+all on the bench-wide check that s_axis_tready is low at every clk_fab edge
+while a reset is low (the first edge after rst_core_n falls is allowed, and a
+beat taken there is counted as abandoned). On the fixed RTL all twelve pass,
+and no beat was taken at that first edge. The reset_held variant with a
+MAP_DUMP and STATUS queued did not reproduce a dump answered after the reset
+on the old RTL; that round failed on the registers instead. STOP near the
+third mark never gave a third record on either RTL.
