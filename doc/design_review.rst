@@ -25,8 +25,8 @@ has not been run on the design yet. Bench results are from commit 5e0a999
    * - DR-2
      - rst_core_n alone during a dump withdrew m_axis_tvalid and left a packet without tlast; alone in a MAP_UPDATE the parser read payload as headers.
      - serious
-     - Only rst_fab_n drops tvalid early; a cut output packet ends with the ABORT word; the parser discards to the next tlast.
-     - bench run reset_packets, each reset alone in mid-dump and mid-MAP_UPDATE, stream assertions in every run: pass
+     - Only rst_fab_n drops tvalid early; a cut output packet ends with one or two ABORT words, so that its tlast falls on a word other than its header's length; the parser discards to the next tlast.
+     - bench run reset_packets, each reset alone in mid-dump and mid-MAP_UPDATE, and run cut_list, rst_core_n in 5 ns steps across a REWRITE_LIST, stream assertions in every run: pass (pass 19)
    * - DR-3
      - List ownership toggles reset by one side only were read as a new hand-over, so a list was drained twice.
      - serious

@@ -106,13 +106,24 @@ The late pin hangs below clkbuf_3_5_0_clk_fab_int_regs_t2_t3, which drives
 three twins of a branch buffer spread from x = 1,791 to 2,065 um, 800 um east
 of it, over 1,577 um of wire (0.307 pF). In the slow SPEF that net has 0.279
 ns of wire delay to the far twin and a 0.604 ns slew at its input, so the
-twin takes 0.573 ns. The net carries no trunk rule, and route.guide gives it
-55 met1 and 30 met2 guides of 113, although the platform's FASTROUTE_TCL sets
-met3 as the lowest layer of clock nets: the routed net has 587 um on met1, 54
-on met2, 386 on met3 and 549 on met4. Why the global router gave a clock net
-lower layers was not found. The next attempt is to route every clock net of
-the tree no lower than met3 (or give the branch nets the trunk rule), and to
-check the guides before detailed routing.
+twin takes 0.573 ns. The net carries no trunk rule. The global route's
+guides as the stage wrote them to route.guide, ahead of the post-route hook,
+hold 55 met1 and 30 met2 guides of 113, although the platform sets met3 as
+the clocks' lowest layer. The guides stored in the database after the hook's
+antenna repair and clock balance (5_1_grt.odb, and the same in 5_3_fillcell.odb)
+keep to met3 and met4 away from the pins (22 met3, 7 met4, and 13 met1 and 10
+met2 at pin access). The routed net has 587 um on met1, 54 on met2, 386 on
+met3 and 549 on met4, with the diode ANTENNA_1037 at the far twin. How the
+detailed router came to route the net on met1 was not found: the detailed-route
+stage's own antenna round added 72 diodes and routed their nets again, and
+that round was not traced net by net. The net is not the only one: in the
+final DEF 60 of the 1,973 clock nets have more than 100 um on met1 and met2,
+the three worst in clk_fab's tree. A trial in a probe session on
+5_3_fillcell.odb, with the platform's clock layers set, destroyed the net's
+wire inside an incremental global route, and the router kept its old guides.
+The next attempt is to find which step puts clock wire on met1, keep every
+clock net at met3 and above through it, and check the routed clock nets'
+layers before the views.
 
 Bench runs of the fixes
 -----------------------
