@@ -8,13 +8,15 @@ two host streams on the north edge, and clocks, resets and scan on the south
 edge. The behaviour at the ports is specified in the Porrima-SVS interface
 document, and the structure behind them in the Porrima-SVS plan.
 
-Release 1.2 is a functional ECO on release 1.1's routed block and keeps its
-outline, pins and clock tree. The last section says what the SoC does to take
-it. The figures of the other sections come from run pass 10, one ``make
-signoff`` from a fresh clone of commit 1f70c52, as recorded in the pass-9 and
-pass-10 run record, whose views are release 1.1, except where a section names
-another run. In pass 10 the sign-off command gave SIGNOFF PASS and every one
-of the block's own scripts passed.
+Release 1.3 is a new layout of the whole block, and the last section says
+what the SoC does to take it. The figures of the other sections come from run
+pass 19, as recorded in the run record of passes 18 and 19, except where a
+figure names another run. Pass 19 ran ``make finish views`` from a fresh
+clone of commit c71a508 and then ``make signoff`` in the same clone at commit
+9910723, whose RTL, constraints and flow stages are those of c71a508. The sign-off command gave SIGNOFF PASS with 29 checks,
+and 9 of the block's 10 own scripts passed. The clock report missed clk_fab's
+insertion delay, 3.557 ns against 3.5 ns (see Clock insertion), so release
+1.3 is not signed off.
 
 Views
 -----
@@ -55,19 +57,20 @@ final name.
    * - slow
      - sky130_fd_sc_hd__ss_100C_1v60
      - rules.openrcx.sky130A.max.calibre
-     - setup, hold, slew, capacitance
+     - setup, hold, slew, capacitance, fanout
    * - typ
      - sky130_fd_sc_hd__tt_025C_1v80
      - rules.openrcx.sky130A.nom.calibre
-     - setup, hold, clock-pin slew
+     - setup, hold, slew, capacitance, fanout, clock-pin slew, power
    * - fast
      - sky130_fd_sc_hd__ff_n40C_1v95
      - rules.openrcx.sky130A.min.calibre
-     - setup, hold
+     - setup, hold, slew, capacitance, fanout
 
 The SRAMs have only a typical model (TT, 1.8 V, 25 C), which every corner
-uses with a 10% derate each way. Every figure below that includes an SRAM
-path is therefore an estimate.
+uses with a 10% derate each way. The flow's copy of it moves every read arc to
+the kit model's 3 ns (Porrima-SVS plan, Half-cycle read). Every figure below
+that includes an SRAM path is therefore an estimate.
 
 The Liberty and LEF serve a hierarchical SoC analysis. For flat timing, the
 netlist is read with the SPEF of the same corner (``read_spef -path`` with the
@@ -77,7 +80,8 @@ Pins
 ----
 
 Positions are pin centres from the lower left corner of the block, read from
-pass 10's LEF (pin shapes equal to pass 8's). The LEF is the reference.
+pass 19's LEF. The sides are those of release 1.2, but most positions are new.
+The LEF is the reference.
 
 .. list-table::
    :header-rows: 1
@@ -89,23 +93,23 @@ pass 10's LEF (pin shapes equal to pass 8's). The LEF is the reference.
    * - west
      - met3
      - smp_data[47:0], in bit order from the bottom, and smp_valid
-     - y = 639.5 to 704.8 um
+     - y = 434.2 to 499.5 um
    * - west
      - met3
      - wr_inhibit
-     - y = 997.2 um
+     - y = 989.1 um
    * - north
      - met2
-     - s_axis_tdata[31:0], s_axis_tlast, s_axis_tready, s_axis_tvalid
-     - x = 667.2 to 924.8 um
+     - s_axis_tdata[31:0], s_axis_tlast, s_axis_tvalid, s_axis_tready
+     - x = 733.5 to 1033.4 um
    * - north
      - met2
      - m_axis_tdata[31:0], m_axis_tready, m_axis_tvalid, m_axis_tlast
-     - x = 1484.2 to 1596.4 um
+     - x = 1510.9 to 1617.6 um
    * - south
      - met2
-     - clk_a, clk_b, test_mode, rst_core_n, clk_scan, clk_fab, rst_fab_n, from west to east
-     - x = 1264.8 to 1270.8 um
+     - test_mode, rst_fab_n, clk_a, clk_b, clk_scan, clk_fab, rst_core_n, from west to east
+     - x = 1255.1 to 1270.8 um
    * - south
      - met2
      - scan_en
@@ -113,11 +117,11 @@ pass 10's LEF (pin shapes equal to pass 8's). The LEF is the reference.
    * - south
      - met2
      - scan_in[7:0]
-     - x = 517.3 to 1523.8 um
+     - x = 377.4 to 1523.8 um
    * - south
      - met2
      - scan_out[7:0]
-     - x = 629.5 to 2430.9 um
+     - x = 245.0 to 1474.1 um
    * - west and east
      - met5
      - VDD, VSS
@@ -144,17 +148,17 @@ our IR analysis. In release 1.1 they were not: the database's pins held every
 strap whole, so its figure of 0.05% (0.93 mV) had a supply along every strap
 and left out the drop along met5. From pass 12 on, the pins hold only the end
 squares, which the LEF always drew. Fed there, with the workload's activity
-and 6 mW for each SRAM, the static drop is 0.34% (6.18 mV on VDD at
-u_grade.u_histogram.u_macro, 6.15 mV on VSS at u_map.u_bank0.u_macro) in
-pass 14 and in the ECO run of release 1.2. The drop limit of 3% per
-rail covers the SoC grid and the block together, because their drops add.
+and 6 mW for each SRAM, the static drop in pass 19 is 0.345% on VDD (6.21 mV
+at u_grade.u_histogram.u_macro) and 0.343% on VSS (6.17 mV at
+u_map.u_bank0.u_macro). The drop limit of 3% per rail covers the SoC grid and
+the block together, because their drops add.
 
-Power from the workload is 121.3 mW in func_a. It is the sign-off command's
-figure, from the switching activity of the bench's sustained scan. The
-SRAMs' share, 79.0 mW, rests on their typical-only views and the 6 mW each
-that the block's limits give them, so it is an estimate. No workload was run
-in func_b. Its core clock is 20% slower, so its switching power will be lower
-by about that share. Shift was not analysed.
+Power from the workload is 123.0 mW in func_a at the typical corner. It is
+the sign-off command's figure, from the switching activity of the bench's
+sustained scan. The SRAMs' share, 79.0 mW, rests on their typical-only views
+and the 6 mW each that the block's limits give them, so it is an estimate. No
+workload was run in func_b. Its core clock is 20% slower, so its switching
+power will be lower by about that share. Shift was not analysed.
 
 Clocks and modes
 ----------------
@@ -261,7 +265,7 @@ Every budget counts from the clock's mean arrival at the block's registers,
 not from the clock pin. The SoC SDCs write that arrival as a number for their
 corner, with a comment naming where it was measured. In func_a at the slow
 corner, for example, smp_data may change up to 5.0 ns after the clk_a edge
-reaches the block's average register, which is 3.05 ns after the edge
+reaches the block's average register, which is 3.07 ns after the edge
 at the clk_a pin. The front end's launching registers should be clocked about
 that late, or the difference comes out of the budget. Every port has a
 register at the block edge except two. m_axis_tready drives the load enable
@@ -287,24 +291,24 @@ max_clock_tree_path (rising). Neither includes the OCV derate.
      - Fast mean / latest (ns)
    * - func_a
      - clk_a
-     - 3.053 / 3.252
-     - 1.674 / 1.775
-     - 1.108 / 1.170
+     - 3.065 / 3.291
+     - 1.679 / 1.812
+     - 1.112 / 1.197
    * - func_b
      - clk_b
-     - 3.074 / 3.272
-     - 1.683 / 1.784
-     - 1.113 / 1.175
+     - 3.090 / 3.316
+     - 1.691 / 1.824
+     - 1.119 / 1.204
    * - func_a, func_b
      - clk_fab
-     - 2.731 / 3.066
-     - 1.512 / 1.734
-     - 1.000 / 1.133
+     - 3.048 / 3.370
+     - 1.676 / 1.909
+     - 1.105 / 1.252
    * - shift
      - clk_scan
-     - 2.616 / 3.088
-     - 1.458 / 1.746
-     - 0.969 / 1.141
+     - 2.686 / 3.392
+     - 1.494 / 1.921
+     - 0.992 / 1.260
 
 The model's min_clock_tree_path for clk_a and clk_b is the arrival at the
 mux's synchronizers, which sit right at the pins. A tool that takes the
@@ -313,9 +317,12 @@ about 1.3 ns short of the mean at the slow corner, so use the mean from this
 table.
 
 The block's own clock report on the slow corner's SPEF, with the SDC's
-derate, gives the spread behind these figures. Both trees meet the block's
-targets of 3.5 ns of insertion and 0.6 ns of skew (clk_core 0.462 ns,
-clk_fab 0.554 ns).
+derate, gives the spread behind these figures. clk_core meets the block's
+targets of 3.5 ns of insertion and 0.6 ns of skew (0.502 ns). clk_fab meets
+the skew target (0.569 ns) but misses the insertion target by 57 ps in func_a
+and func_b and by 77 ps in shift, at the clock pin of u_rewrite.u_list1's
+macro, because a branch net of its tree was routed partly on met1. The
+sign-off command's setup and hold checks passed with this tree.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +331,14 @@ clk_fab 0.554 ns).
      - clk_core latest / earliest (ns)
      - clk_fab latest / earliest (ns)
    * - func_a
-     - 3.423 / 2.961
-     - 3.237 / 2.683
+     - 3.459 / 2.957
+     - 3.557 / 2.988
    * - func_b
-     - 3.448 / 2.985
-     - 3.237 / 2.683
+     - 3.490 / 2.988
+     - 3.557 / 2.988
    * - shift
-     - 2.936 / 2.474
-     - 3.260 / 2.706
+     - 2.973 / 2.471
+     - 3.577 / 3.008
 
 Reset and test pins
 -------------------
@@ -362,16 +369,16 @@ The block has eight chains of scan flops, stitched by location.
      - Flops per chain
    * - 0 to 5
      - clk_core
-     - 602, 602, 601, 601, 602, 601
+     - 602, 602, 601, 602, 602, 601
    * - 6 and 7
      - clk_fab
-     - 434, 433
+     - 443, 443
 
 To shift, the tester holds rst_core_n and rst_fab_n high, sets test_mode and
 scan_en to 1, and clocks clk_scan at up to 20 MHz. scan_in is sampled and
 scan_out changes on the rising edge of clk_scan, with the 20.0 ns budgets
 above. clk_a and clk_b keep clocking the mux's synchronizers, which are
-outside the chains. The scan shift simulation of pass 10's routed netlist ran
+outside the chains. The scan shift simulation of pass 19's routed netlist ran
 1,220 cycles through all eight chains with no mismatch. Capture is not timed.
 
 What the views do not cover
@@ -389,8 +396,10 @@ What the views do not cover
 - LVS of the netlist. It has no supply pins and leaves out fill, decap and tap
   cells, so it serves timing and simulation. It keeps the antenna diodes,
   whose pins the SPEF names. LVS of the block was run on its GDS.
-- The internal clock crossings and the SRAM read timing, which were signed off
-  in the block with the typical-only SRAM model.
+- The internal clock crossings and the SRAM read timing, which were checked in
+  the block. The reads were timed at the kit model's 3 ns (3.3 ns derated) on
+  the typical-only SRAM model, so their worst slack of +0.924 ns (func_a, slow,
+  u_map.u_bank2) is an estimate.
 
 Taking release 1.3
 ------------------
@@ -400,9 +409,9 @@ scripts, with the grade rule of release 1.2 and the host-side fixes in its
 RTL (doc/interface.rst, Packets out and Resets). Every view is new: the SoC
 takes the Liberty models, netlist, SPEF, GDS, LEF and SDCs from
 ``build/flow/views`` of the release build, and repeats any flat SoC timing
-run. The outline, pin order and pin sides are set by the same scripts, but
-the LEF was not compared with release 1.2's views, so the SoC floorplan must
-be checked against the new LEF. Two port rules changed: s_axis_tready now
-falls with rst_core_n itself, not at a clk_fab edge, and a cut output packet
-ends with one or two ABORT words so that its tlast falls on a word other than
-its header's length.
+run. The outline and pin sides are set by the same scripts and are unchanged,
+but the pin placer put most pins at new positions and changed the order on
+the south edge (see Pins), so the SoC floorplan must be checked against the
+new LEF. Two port rules changed: s_axis_tready now falls with rst_core_n
+itself, not at a clk_fab edge, and a cut output packet ends with one or two
+ABORT words so that its tlast falls on a word other than its header's length.

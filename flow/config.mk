@@ -60,6 +60,9 @@ export WEST_REGION_TOP       = 1100
 export CLOCK_PIN_X           = 1300
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/scripts/outline.tcl
 export IO_CONSTRAINTS        = $(FLOW_DIR)/scripts/io_constraints.tcl
+# Every pin where releases 1.1 and 1.2 put it, since the SoC floorplan holds
+# them. With a footprint the io placement stage places no pin.
+export FOOTPRINT_TCL         = $(FLOW_DIR)/frozen_pins.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_TAPCELL_TCL      = $(FLOW_DIR)/scripts/clock_mux_place.tcl
 export PDN_TCL               = $(FLOW_DIR)/scripts/pdn.tcl

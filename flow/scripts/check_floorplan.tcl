@@ -262,6 +262,44 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr { [llength $misplaced] == 0 }] \
   "west [dict get $counts west], north [dict get $counts north], south [dict get $counts south][expr { [llength $misplaced] ? ", wrong: [join [lrange $misplaced 0 5] {, }]" : {} }]"
 
+# Pins where the SoC floorplan holds them
+set frozen {}
+set handle [open $::env(FOOTPRINT_TCL)]
+foreach line [split [read $handle] "\n"] {
+  if { [regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y] } {
+    dict set frozen $name [list $layer $x $y]
+  }
+}
+close $handle
+set moved {}
+set signal_pins 0
+set matched 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  incr signal_pins
+  set name [$bterm getName]
+  if { ![dict exists $frozen $name] } {
+    # macro_place.tcl places the clock pins, held by pin_sides above
+    if { ![string match clk_* $name] } {
+      lappend moved "$name not in the frozen placement"
+    }
+    continue
+  }
+  incr matched
+  lassign [dict get $frozen $name] layer x y
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set center_x [expr { ([um [$box xMin]] + [um [$box xMax]]) / 2 }]
+  set center_y [expr { ([um [$box yMin]] + [um [$box yMax]]) / 2 }]
+  if { [[$box getTechLayer] getName] ne $layer || abs($center_x - $x) > 0.01 || abs($center_y - $y) > 0.01 } {
+    lappend moved [format "%s at %.3f %.3f on %s, frozen at %s %s on %s" $name $center_x $center_y \
+      [[$box getTechLayer] getName] $x $y $layer]
+  }
+}
+verdict pins_frozen [expr { [llength $moved] == 0 && $matched > 0 && $matched == [dict size $frozen] }] \
+  "$matched of $signal_pins pins at their [dict size $frozen] frozen places[expr { [llength $moved] ? ", moved: [join [lrange $moved 0 3] {; }]" : {} }]"
+
 # Scan flops, their enable, and the chains once stitched
 proc driver_through_buffers { net } {
   for { set depth 0 } { $depth < 20 } { incr depth } {
