@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed twice against the requirements by working concrete
 cases through it. The first review gave DR-1 to DR-18 and the second R2-1 to
-R2-5. The review of release 1.1 gave R3-1 to R3-5. Each row gives the failing case, its severity, the fix now in the plan
+R2-5. The review of release 1.1 gave R3-1 to R3-5, and the review of release
+1.3's changes to the host side, the status words and the SRAM read budget gave
+R4-1 to R4-3. Each row gives the failing case, its severity, the fix now in the plan
 and the test or run that covers it. "Planned" marks a covering test or run that
 has not been run on the design yet. Bench results are from commit 5e0a999
 (twelve runs, all passing).
@@ -157,3 +159,18 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - minor
      - The final report no longer times the block; the ECO stage's report, one session a mode, is the flow's last timing.
      - pass 12, pass 14 and pass 15: no timing report in 6_final
+   * - R4-1
+     - s_axis_tready now falls asynchronously with rst_core_n. If rst_core_n falls within the host's input budget before a clk_fab edge (about 9 ns of each 20 ns), the host can see tready high at that edge while the block's packet position at s_axis sees it low, or the reverse. A MAP_UPDATE header taken only in the host's view leaves no discard, so its payload is parsed as a header (0x03008001 acts as FORMAT B); a closing beat taken only in the host's view leaves a discard that drops the host's next packet uncounted.
+     - serious
+     - **Open.** A tready that falls at a clk_fab edge cannot be low at every edge while rst_core_n is low, which the interface asks for, and one that falls asynchronously cannot be seen alike on both sides. A fix needs a rule for the host at that edge and a new layout.
+     - worked by reasoning and a short simulation of svs_host with an 8 ns host input path; the bench, which has no port delays, does not show it
+   * - R4-2
+     - rst_core_n clears the formatter's source asynchronously, so the m_axis register, which only rst_fab_n clears, can take a mix of old and new next-word bits at the edge where it falls (for example tvalid with a header of type 0x04), and m_axis_tvalid can go metastable at the port.
+     - serious
+     - **Open.** The same change as R4-1 is needed. A word so taken is followed by ABORT, since the link then falls.
+     - worked by reasoning only
+   * - R4-3
+     - A START with a wedge count of 0, or without a valid table, is rejected, so it clears neither the lock bit nor words 1 to 3, where the interface said that START clears them and that START waits for a valid table.
+     - minor
+     - The interface now says that a rejected START changes nothing but its count, and that START is rejected, not held, without a valid table.
+     - interface text; bench run reset_packets checks that a START without a table is rejected and counted; a START with a count of 0 is not driven by the bench

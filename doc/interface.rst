@@ -320,7 +320,7 @@ with the beat that has s_axis_tlast high.
      - START
      - bits 15:0 wedge count, 1 to 65535
      - none
-     - scan idle, clear done, table valid
+     - scan idle, clear done
    * - 0x05
      - STOP
      - none
@@ -478,7 +478,9 @@ thresholds. Words 16 and 17 hold the expected sync pattern, bit k of the
 pattern in bit k of word 16 (k < 32) or bit k - 32 of word 17. The pattern
 is copied into registers when a scan starts. The table is valid once a
 TABLE_WRITE with at least one data word has completed after rst_core_n. A
-START while it is not valid is rejected (not held) and counted.
+START while it is not valid, or with a wedge count of 0, is rejected (not
+held) and counted in status word 6, and changes nothing else: the lock bit and
+words 1 to 3 keep their values.
 
 Status
 ------
@@ -505,7 +507,7 @@ Status
    * - 7
      - register values: OFFSET (5:0), WINDOW_WORDS (10:8), ZONE_SHIFT (15:12), REASSIGN_LEN (22:16), SYNC_LEN (29:24)
 
-Words 1 to 3 and the lock bit are cleared by START. The words are read one at
+Words 1 to 3 and the lock bit are cleared by a START that is not rejected. The words are read one at
 a time as the packet is formed, so in a running scan each of words 1 to 4 may
 show a later point than the word before it.
 
@@ -565,6 +567,6 @@ streams start at a packet boundary. Only rst_fab_n drops m_axis_tvalid before
 its handshake.
 
 The SRAM contents are not kept through rst_core_n. After rst_core_n ends the
-map is cleared by a sweep of 512 cycles and the histograms by one of 256, and START waits
-for a new TABLE_WRITE. wr_inhibit is set by rst_core_n and stays high until a
+map is cleared by a sweep of 512 cycles and the histograms by one of 256, and START is
+rejected until a new TABLE_WRITE. wr_inhibit is set by rst_core_n and stays high until a
 scan finds a mark. In test mode the reset ports act directly on every register.
