@@ -264,7 +264,7 @@ verdict pin_sides [expr { [llength $misplaced] == 0 }] \
 
 # Pins where the SoC floorplan holds them
 set frozen {}
-set handle [open $::env(FOOTPRINT_TCL)]
+set handle [open $::env(PINS_TCL)]
 foreach line [split [read $handle] "\n"] {
   if { [regexp {^place_pin -pin_name (\S+) -layer (\S+) -location \{(\S+) (\S+)\}} $line -> name layer x y] } {
     dict set frozen $name [list $layer $x $y]
