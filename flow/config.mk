@@ -61,9 +61,8 @@ export CLOCK_PIN_X           = 1300
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/scripts/outline.tcl
 export IO_CONSTRAINTS        = $(FLOW_DIR)/scripts/io_constraints.tcl
 # Every pin where releases 1.1 and 1.2 put it, since the SoC floorplan holds
-# them, placed after the first global placement (footprint.tcl)
+# them (pre_global_place.tcl)
 export PINS_TCL              = $(FLOW_DIR)/frozen_pins.tcl
-export FOOTPRINT_TCL         = $(FLOW_DIR)/scripts/footprint.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/scripts/macro_place.tcl
 export POST_TAPCELL_TCL      = $(FLOW_DIR)/scripts/clock_mux_place.tcl
 export PDN_TCL               = $(FLOW_DIR)/scripts/pdn.tcl
@@ -81,7 +80,8 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_checks.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/post_place_skip_io.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/pre_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_report.tcl
 export SETUP_SLACK_MARGIN     = 0.0
 # Every repair_design keeps 20% from the slew and capacitance limits. At ss,
