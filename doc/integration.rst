@@ -79,9 +79,10 @@ instance name) and the SoC SDC of the mode.
 Pins
 ----
 
-Positions are pin centres from the lower left corner of the block, read from
-pass 19's LEF. The sides are those of release 1.2, but most positions are new.
-The LEF is the reference.
+Positions are pin centres from the lower left corner of the block. Every pin
+is where releases 1.1 and 1.2 have it (pass 10's LEF, pin shapes equal to pass
+8's), since release 1.3 places them from that placement. The LEF is the
+reference.
 
 .. list-table::
    :header-rows: 1
@@ -93,23 +94,23 @@ The LEF is the reference.
    * - west
      - met3
      - smp_data[47:0], in bit order from the bottom, and smp_valid
-     - y = 434.2 to 499.5 um
+     - y = 639.5 to 704.8 um
    * - west
      - met3
      - wr_inhibit
-     - y = 989.1 um
+     - y = 997.2 um
    * - north
      - met2
-     - s_axis_tdata[31:0], s_axis_tlast, s_axis_tvalid, s_axis_tready
-     - x = 733.5 to 1033.4 um
+     - s_axis_tdata[31:0], s_axis_tlast, s_axis_tready, s_axis_tvalid
+     - x = 667.2 to 924.8 um
    * - north
      - met2
      - m_axis_tdata[31:0], m_axis_tready, m_axis_tvalid, m_axis_tlast
-     - x = 1510.9 to 1617.6 um
+     - x = 1484.2 to 1596.4 um
    * - south
      - met2
-     - test_mode, rst_fab_n, clk_a, clk_b, clk_scan, clk_fab, rst_core_n, from west to east
-     - x = 1255.1 to 1270.8 um
+     - clk_a, clk_b, test_mode, rst_core_n, clk_scan, clk_fab, rst_fab_n, from west to east
+     - x = 1264.8 to 1270.8 um
    * - south
      - met2
      - scan_en
@@ -117,11 +118,11 @@ The LEF is the reference.
    * - south
      - met2
      - scan_in[7:0]
-     - x = 377.4 to 1523.8 um
+     - x = 517.3 to 1523.8 um
    * - south
      - met2
      - scan_out[7:0]
-     - x = 245.0 to 1474.1 um
+     - x = 629.5 to 2430.9 um
    * - west and east
      - met5
      - VDD, VSS
@@ -404,14 +405,13 @@ What the views do not cover
 Taking release 1.3
 ------------------
 
-Release 1.3 is a new layout of the whole block from the same floorplan
-scripts, with the grade rule of release 1.2 and the host-side fixes in its
-RTL (doc/interface.rst, Packets out and Resets). Every view is new: the SoC
-takes the Liberty models, netlist, SPEF, GDS, LEF and SDCs from
-``build/flow/views`` of the release build, and repeats any flat SoC timing
-run. The outline and pin sides are set by the same scripts and are unchanged,
-but the pin placer put most pins at new positions and changed the order on
-the south edge (see Pins), so the SoC floorplan must be checked against the
-new LEF. Two port rules changed: s_axis_tready now falls with rst_core_n
-itself, not at a clk_fab edge, and a cut output packet ends with one or two
-ABORT words so that its tlast falls on a word other than its header's length.
+Release 1.3 is a new layout of the whole block, with the grade rule of release
+1.2 and the host-side fixes in its RTL (Porrima-SVS interface, Packets out and
+Resets). The outline and every pin are those of releases 1.1 and 1.2: the flow
+places each pin from release 1.2's placement, and the floorplan check holds
+it there. Every other view is new: the SoC takes the Liberty models, netlist,
+SPEF, GDS and SDCs from ``build/flow/views`` of the release build, and
+repeats any flat SoC timing run. Two port rules changed: s_axis_tready now
+falls with rst_core_n itself, not at a clk_fab edge, and a cut output packet
+ends with one or two ABORT words so that its tlast falls on a word other than
+its header's length.

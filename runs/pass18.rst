@@ -1,5 +1,5 @@
-Passes 18 and 19: SRAM reads at 3 ns, and release 1.3
-=====================================================
+Passes 18 to 20: SRAM reads at 3 ns, and release 1.3
+====================================================
 
 Both passes ran on a new machine of the same kind, with the build folders
 under /var/cache and started empty.
@@ -106,24 +106,22 @@ The late pin hangs below clkbuf_3_5_0_clk_fab_int_regs_t2_t3, which drives
 three twins of a branch buffer spread from x = 1,791 to 2,065 um, 800 um east
 of it, over 1,577 um of wire (0.307 pF). In the slow SPEF that net has 0.279
 ns of wire delay to the far twin and a 0.604 ns slew at its input, so the
-twin takes 0.573 ns. The net carries no trunk rule. The global route's
-guides as the stage wrote them to route.guide, ahead of the post-route hook,
-hold 55 met1 and 30 met2 guides of 113, although the platform sets met3 as
-the clocks' lowest layer. The guides stored in the database after the hook's
-antenna repair and clock balance (5_1_grt.odb, and the same in 5_3_fillcell.odb)
-keep to met3 and met4 away from the pins (22 met3, 7 met4, and 13 met1 and 10
-met2 at pin access). The routed net has 587 um on met1, 54 on met2, 386 on
-met3 and 549 on met4, with the diode ANTENNA_1037 at the far twin. How the
-detailed router came to route the net on met1 was not found: the detailed-route
-stage's own antenna round added 72 diodes and routed their nets again, and
-that round was not traced net by net. The net is not the only one: in the
-final DEF 60 of the 1,973 clock nets have more than 100 um on met1 and met2,
-the three worst in clk_fab's tree. A trial in a probe session on
-5_3_fillcell.odb, with the platform's clock layers set, destroyed the net's
-wire inside an incremental global route, and the router kept its old guides.
-The next attempt is to find which step puts clock wire on met1, keep every
-clock net at met3 and above through it, and check the routed clock nets'
-layers before the views.
+twin takes 0.573 ns. The net carries no trunk rule. The global route's log
+names no clock layer (GRT-0020 and GRT-0021 give met1 to met4 only), because
+the platform's set_routing_layers -clock runs in the floorplan session alone,
+and the route.guide that the global route wrote holds 55 met1 and 30 met2
+guides of 113 for the net. The guides stored after the post-route hook, whose
+antenna repair and clock balance route some nets again, keep to met3 and
+met4 away from the pins (22 met3, 7 met4, and 13 met1 and 10 met2 at pin
+access), yet the routed net has 587 um on met1, 54 on met2, 386 on met3 and
+549 on met4, with the diode ANTENNA_1037 at the far twin. Which guides the
+detailed router followed for it was not traced. The net is not the only one:
+in the final DEF 60 of the 1,973 clock nets have more than 100 um on met1 and
+met2, the three worst in clk_fab's tree. A probe session on 5_3_fillcell.odb
+with the clock layers set destroyed the net's wire inside an incremental
+global route, and the router kept the old guides, so an ECO on the routed
+block was not tried. Pass 20 sets the clock layers in the global route's
+session and builds the block again.
 
 Bench runs of the fixes
 -----------------------
@@ -156,3 +154,34 @@ and no beat was taken at that first edge. The reset_held variant with a
 MAP_DUMP and STATUS queued did not reproduce a dump answered after the reset
 on the old RTL; that round failed on the registers instead. STOP near the
 third mark never gave a third record on either RTL.
+
+Pass 20: pins frozen, clocks no lower than met3
+-----------------------------------------------
+
+Pass 19's layout also moved most pins. The outline and the pin sides held,
+but the pin placer followed the new netlist, so the positions and the order
+on the south edge changed, where the SoC floorplan holds release 1.2's pins.
+Two changes went into pass 20:
+
+- Every pin is placed where release 1.2 has it. flow/frozen_pins.tcl is the
+  io placement stage's write_pin_placement output of the flow at bfb8e88,
+  written by flow/scripts/freeze_pins.sh (140 pins; the four clock pins are
+  placed by macro_place.tcl as before). Its ranges equal the pin figures of
+  release 1.1's integration notes (samples y = 639.5 to 703.5 um, s_axis x =
+  667.2 to 924.8 um, m_axis x = 1484.2 to 1596.4 um, wr_inhibit y = 997.2
+  um). The global placement's pre hook moves the pins there, after the io
+  placement stage. Two earlier ways failed within seconds: pins placed in
+  the floorplan made ORFS skip the first global placement, so scan
+  stitching stopped (FLW-1005), and pins placed after it made the io
+  placement stage's place_pins stop on an assertion in
+  ppl::Netlist::createIOGroup, since the place stage ignores a footprint
+  script. The floorplan check now holds every pin to its frozen place
+  (pins_frozen), and a copy with one pin moved 10 um fails it.
+- The global route keeps clock nets at met3 and above. The platform's
+  set_routing_layers -clock runs in the floorplan session only, and the
+  global route's own log shows no clock layer. A probe session on pass 19's
+  4_cts.odb with the setting in pre_grt.tcl gave clknet_3_5_0's guides 10
+  met3, 3 met4, 11 met2 and 13 met1 (pin access) where pass 19's global
+  route had given it 55 met1 and 30 met2 guides.
+
+TBD-PASS20
