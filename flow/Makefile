@@ -138,10 +138,10 @@ $(ECO_RESULT): $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(FLOW_DIR)/config.mk 
 	if [ $$changed -eq 0 ]; then \
 		echo "ECO: no net changed in any mode, so the routed database stands as it is"; \
 		cp $< $(ECO_DIR)/routed.odb; \
-	else for attempt in 1 2 3; do \
+	else for attempt in 1 2 3 4 5 6; do \
 		$(call eco_step,5_4_eco_route,eco_route.tcl,ECO_ODB=$(ECO_DIR)/$(lastword $(ECO_MODES)).odb \
 			ECO_OUT=$(ECO_DIR)/routed.odb) && break; \
-		grep -q '\[ERROR DRT-1231\]' $(LOGS)/5_4_eco_route.log && [ $$attempt -lt 3 ] || exit 1; \
+		grep -q '\[ERROR DRT-1231\]' $(LOGS)/5_4_eco_route.log && [ $$attempt -lt 6 ] || exit 1; \
 		mv $(LOGS)/5_4_eco_route.log $(LOGS)/5_4_eco_route_$$attempt.log; \
 	done; fi
 	$(call eco_step,5_4_eco_extract,eco_extract.tcl,ECO_ODB=$(ECO_DIR)/routed.odb ECO_SPEF_DIR=$(ECO_DIR)/routed)

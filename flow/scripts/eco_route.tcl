@@ -16,10 +16,24 @@ foreach log [glob -nocomplain $::env(LOG_DIR)/5_4_eco_route_*.log] {
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr { $slash - 1 }]]]
-    set net [[$inst findITerm [string range $pin [expr { $slash + 1 }] end]] getNet]
-    if { [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared [$net getName]
+    set pin_name [string range $pin [expr { $slash + 1 }] end]
+
+    # On an SRAM the pins of one bus failed one attempt after another (pass
+    # 20: dout1[5], then dout1[7] of u_map.u_bank1), so the whole bus goes.
+    set bus [regsub {\[[0-9]+\]$} $pin_name {}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set name [[$iterm getMTerm] getName]
+      if { $name ne $pin_name && !([$inst isBlock] && [regsub {\[[0-9]+\]$} $name {}] eq $bus) } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
     }
   }
   close $handle
