@@ -103,7 +103,7 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The mux's duty distortion costs the half-cycle read about 0.5 ns.
      - minor
      - In the read budget.
-     - SRAM read paths timed with the kit model's 3 ns read (3.3 ns derated) in pass 19, in sign-off and in ``make sram-reads`` at ss, tt and ff: worst +0.92 ns (func_a, ss, bank 2), with the distortion measured at 0.70 ns at ss; estimates, because the SRAM views are typical only
+     - SRAM read paths timed with the kit model's 3 ns read (3.3 ns derated) in passes 19 and 20, in sign-off and in ``make sram-reads`` at ss, tt and ff: worst +0.97 ns in pass 20 (func_a, ss, bank 0), with the distortion measured at 0.70 ns at ss; estimates, because the SRAM views are typical only
    * - DR-18
      - The unit estimates add to 35,000 cells.
      - minor

@@ -10,13 +10,15 @@ document, and the structure behind them in the Porrima-SVS plan.
 
 Release 1.3 is a new layout of the whole block, and the last section says
 what the SoC does to take it. The figures of the other sections come from run
-pass 19, as recorded in the run record of passes 18 and 19, except where a
-figure names another run. Pass 19 ran ``make finish views`` from a fresh
-clone of commit c71a508 and then ``make signoff`` in the same clone at commit
-9910723, whose RTL, constraints and flow stages are those of c71a508. The sign-off command gave SIGNOFF PASS with 29 checks,
-and 9 of the block's 10 own scripts passed. The clock report missed clk_fab's
-insertion delay, 3.557 ns against 3.5 ns (see Clock insertion), so release
-1.3 is not signed off.
+pass 20, the release build recorded in the run record of passes 18 to 20,
+except where a figure names another run. Pass 20 ran ``make signoff`` on 15
+threads from a fresh clone of commit 61b35b8. The flow ran at commit 607dc17
+from placement on and at commit 9227c32 from the ECO stage on. Its pins are
+those of releases 1.1 and 1.2. The block's own clock report failed on
+clk_fab's skew, 0.617 ns against 0.6 ns, while the insertion delay of 3.453 ns
+is within 3.5 ns (see Clock insertion), so release 1.3 is not signed off.
+The sign-off command gave SIGNOFF PASS with 29 checks, and 9 of the block's
+10 own scripts passed.
 
 Views
 -----
@@ -81,7 +83,10 @@ Pins
 
 Positions are pin centres from the lower left corner of the block. Every pin
 is where releases 1.1 and 1.2 have it (pass 10's LEF, pin shapes equal to pass
-8's), since release 1.3 places them from that placement. The LEF is the
+8's), since release 1.3 places them from that placement. Pass 20's LEF has
+the 140 frozen pins within 0.01 um of release 1.2's placement and the four
+clock pins where the floorplan script places them, and every range below
+holds. The LEF is the
 reference.
 
 .. list-table::
@@ -149,17 +154,17 @@ our IR analysis. In release 1.1 they were not: the database's pins held every
 strap whole, so its figure of 0.05% (0.93 mV) had a supply along every strap
 and left out the drop along met5. From pass 12 on, the pins hold only the end
 squares, which the LEF always drew. Fed there, with the workload's activity
-and 6 mW for each SRAM, the static drop in pass 19 is 0.345% on VDD (6.21 mV
-at u_grade.u_histogram.u_macro) and 0.343% on VSS (6.17 mV at
-u_map.u_bank0.u_macro). The drop limit of 3% per rail covers the SoC grid and
-the block together, because their drops add.
+and 6 mW for each SRAM, the static drop in pass 20 is 6.07 mV on VDD and
+6.08 mV on VSS (0.34%). The drop limit of 3% per rail covers the SoC grid and the block
+together, because their drops add.
 
-Power from the workload is 123.0 mW in func_a at the typical corner. It is
-the sign-off command's figure, from the switching activity of the bench's
-sustained scan. The SRAMs' share, 79.0 mW, rests on their typical-only views
-and the 6 mW each that the block's limits give them, so it is an estimate. No
-workload was run in func_b. Its core clock is 20% slower, so its switching
-power will be lower by about that share. Shift was not analysed.
+Power from the workload is 122.1 mW in func_a at the typical corner. It is
+the sign-off command's figure in pass 20, from the switching activity of the
+bench's sustained scan. The SRAMs' share, 79.0 mW,
+rests on their typical-only views and the 6 mW each that the block's limits
+give them, so it is an estimate. No workload was run in func_b. Its core
+clock is 20% slower, so its switching power will be lower by about that share.
+Shift was not analysed.
 
 Clocks and modes
 ----------------
@@ -266,12 +271,12 @@ Every budget counts from the clock's mean arrival at the block's registers,
 not from the clock pin. The SoC SDCs write that arrival as a number for their
 corner, with a comment naming where it was measured. In func_a at the slow
 corner, for example, smp_data may change up to 5.0 ns after the clk_a edge
-reaches the block's average register, which is 3.07 ns after the edge
-at the clk_a pin. The front end's launching registers should be clocked about
-that late, or the difference comes out of the budget. Every port has a
-register at the block edge except two. m_axis_tready drives the load enable
-of the m_axis output register directly, and wr_inhibit passes one OR gate
-with test_mode after its register.
+reaches the block's average register, which the slow SoC SDC puts 3.08 ns
+after the edge at the clk_a pin. The front end's launching registers should be
+clocked about that late, or the difference comes out of the budget. Every port
+has a register at the block edge except two. m_axis_tready drives the load
+enable of the m_axis output register directly, and wr_inhibit passes one OR
+gate with test_mode after its register.
 
 Clock insertion
 ---------------
@@ -292,24 +297,24 @@ max_clock_tree_path (rising). Neither includes the OCV derate.
      - Fast mean / latest (ns)
    * - func_a
      - clk_a
-     - 3.065 / 3.291
-     - 1.679 / 1.812
-     - 1.112 / 1.197
+     - 3.072 / 3.264
+     - 1.684 / 1.802
+     - 1.114 / 1.192
    * - func_b
      - clk_b
-     - 3.090 / 3.316
-     - 1.691 / 1.824
-     - 1.119 / 1.204
+     - 3.094 / 3.286
+     - 1.694 / 1.811
+     - 1.120 / 1.197
    * - func_a, func_b
      - clk_fab
-     - 3.048 / 3.370
-     - 1.676 / 1.909
-     - 1.105 / 1.252
+     - 2.838 / 3.273
+     - 1.571 / 1.846
+     - 1.035 / 1.215
    * - shift
      - clk_scan
-     - 2.686 / 3.392
-     - 1.494 / 1.921
-     - 0.992 / 1.260
+     - 2.647 / 3.295
+     - 1.475 / 1.858
+     - 0.979 / 1.223
 
 The model's min_clock_tree_path for clk_a and clk_b is the arrival at the
 mux's synchronizers, which sit right at the pins. A tool that takes the
@@ -319,11 +324,13 @@ table.
 
 The block's own clock report on the slow corner's SPEF, with the SDC's
 derate, gives the spread behind these figures. clk_core meets the block's
-targets of 3.5 ns of insertion and 0.6 ns of skew (0.502 ns). clk_fab meets
-the skew target (0.569 ns) but misses the insertion target by 57 ps in func_a
-and func_b and by 77 ps in shift, at the clock pin of u_rewrite.u_list1's
-macro, because a branch net of its tree was routed partly on met1. The
-sign-off command's setup and hold checks passed with this tree.
+targets of 3.5 ns of insertion and 0.6 ns of skew (0.473 ns). clk_fab meets
+the insertion target (3.453 ns in func_a and func_b, 3.477 ns in shift) but
+misses the skew target by 17 ps in every mode (0.617 ns). Its latest sink is
+the register u_rewrite.u_list0.dout1[13], and its earliest registers arrive
+at 2.836 ns in func_a. The tree was balanced on global-route parasitics, on
+which its skew read 0.414 ns. The sign-off command's setup and hold checks
+passed with this tree in every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -332,14 +339,14 @@ sign-off command's setup and hold checks passed with this tree.
      - clk_core latest / earliest (ns)
      - clk_fab latest / earliest (ns)
    * - func_a
-     - 3.459 / 2.957
-     - 3.557 / 2.988
+     - 3.436 / 2.962
+     - 3.453 / 2.836
    * - func_b
-     - 3.490 / 2.988
-     - 3.557 / 2.988
+     - 3.461 / 2.988
+     - 3.453 / 2.836
    * - shift
-     - 2.973 / 2.471
-     - 3.577 / 3.008
+     - 2.941 / 2.468
+     - 3.477 / 2.860
 
 Reset and test pins
 -------------------
@@ -379,7 +386,7 @@ To shift, the tester holds rst_core_n and rst_fab_n high, sets test_mode and
 scan_en to 1, and clocks clk_scan at up to 20 MHz. scan_in is sampled and
 scan_out changes on the rising edge of clk_scan, with the 20.0 ns budgets
 above. clk_a and clk_b keep clocking the mux's synchronizers, which are
-outside the chains. The scan shift simulation of pass 19's routed netlist ran
+outside the chains. The scan shift simulation of pass 20's routed netlist ran
 1,220 cycles through all eight chains with no mismatch. Capture is not timed.
 
 What the views do not cover
@@ -399,8 +406,8 @@ What the views do not cover
   whose pins the SPEF names. LVS of the block was run on its GDS.
 - The internal clock crossings and the SRAM read timing, which were checked in
   the block. The reads were timed at the kit model's 3 ns (3.3 ns derated) on
-  the typical-only SRAM model, so their worst slack of +0.924 ns (func_a, slow,
-  u_map.u_bank2) is an estimate.
+  the typical-only SRAM model, so their worst slack of +0.971 ns (func_a, slow,
+  u_map.u_bank0) is an estimate.
 
 Taking release 1.3
 ------------------

@@ -343,17 +343,17 @@ flow time the macros with those views, derated by 10% like any typical-only
 view.
 
 The falling edge arrives late because the mux cells stretch the high phase
-(at ss, 1.76 ns falling against 1.06 ns rising from the clk_a pin through the
+(at ss, 1.76 ns falling against 1.07 ns rising from the clk_a pin through the
 port buffer, sdlclkp, OR and scan mux). On the routed block of release 1.3
-(pass 19), the worst read at ss in format A is bank 2's::
+(pass 20), the worst read at ss in format A is bank 0's::
 
-    6.25 - 0.99 (macro's falling edge after the register's rising edge)
-         - 3.31 (read, derated) - 0.31 (dout wire) - 0.40 (uncertainty)
-         - 0.48 (setup) + 0.16 (reconvergence) = 0.92 ns
+    6.25 - 0.95 (macro's falling edge after the register's rising edge)
+         - 3.34 (read, derated) - 0.29 (dout wire) - 0.40 (uncertainty)
+         - 0.47 (setup) + 0.17 (reconvergence) = 0.97 ns
 
 The registers sit near the macro's dout pins, but the tree builder clocks
 them from the register tree and the macro's clock pin from a leaf buffer of
-its own, so the other 0.29 ns of the 0.99 ns is tree skew. Figures that rest
+its own, so the other 0.25 ns of the 0.95 ns is tree skew. Figures that rest
 on the typical-only SRAM view are estimates.
 
 Map update loop

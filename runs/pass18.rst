@@ -184,4 +184,73 @@ Two changes went into pass 20:
   met3, 3 met4, 11 met2 and 13 met1 (pin access) where pass 19's global
   route had given it 55 met1 and 30 met2 guides.
 
-TBD-PASS20
+A fresh clone of 61b35b8 ran ``make signoff NUM_CORES=15`` from 12:55 UTC.
+It stopped twice within seconds in the place stage (the two failed ways of
+placing the pins above); each time the clone took the fix and the run went
+on from the stage that changed, with synthesis and the floorplan kept (their
+inputs did not change, and the footprint script of the second attempt placed
+nothing). From 13:22 the flow ran at 607dc17 to the ECO stage, whose route
+then stopped three times on DRT-1231, on u_cmd.unknown_count[5]'s RESET_B and
+on dout1[5] and dout1[7] of u_map.u_bank1, pins of nets that the ECO had not
+touched. At 9227c32 the ECO route gets six attempts, and after DRT-1231 on an
+SRAM pin the wires of that pin's whole bus go; the third attempt then routed
+with 0 router markers and 0 antenna violations. The stage log sums to 2,407
+s, 1,385 s of it in detailed routing, which ended with 0 violations; the
+global route had 0 overflow.
+
+The pins are where release 1.2 has them (pins_frozen passes on the placed
+and on the routed database). The clock layers did what was asked of them:
+clk_fab's insertion fell from 3.557 to 3.453 ns. Its skew rose to 0.617 ns,
+over the 0.6 ns target, because its earliest registers now arrive at 2.836
+ns where pass 19's arrived at 2.988::
+
+    func_a core    3624     14     3.436    2.962    0.473  pass (latest at u_grade.table_write_address\[3\]$_DFF_P_/CLK)
+    func_a fab      888      2     3.453    2.836    0.617  FAIL (latest at u_rewrite.u_list0.dout1\[13\]$_DFF_P_/CLK)
+
+The clock balance after global routing read clk_fab's skew at 0.414 ns on
+global-route parasitics (target 0.40 ns), 0.203 ns below the routed SPEF's,
+where passes 7 to 10 showed 0.08 to 0.136 ns between the two. The next step
+is a lower CLOCK_BALANCE_TARGET for clk_fab, or a balance on the routed
+database.
+
+Sign-off on pass 20 (14:33 to 15:07): **SIGNOFF PASS porrima_svs: 29
+passed**; not applicable: frozen, rebuilt, levels, faults, record. The own
+scripts ran beside it, in the same clone, once the views were written: 9 of
+10 passed, and the clock report failed on clk_fab's skew as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 19
+     - Pass 20
+   * - pins against release 1.2
+     - most moved
+     - all at their places
+   * - setup, func_a at ss (ns)
+     - +0.883
+     - +0.868
+   * - worst SRAM read, func_a at ss (ns)
+     - +0.924 (bank 2)
+     - +0.971 (bank 0)
+   * - hold, worst (ns)
+     - +0.041 (shift, ff)
+     - +0.052 (ff)
+   * - clk_core insertion / skew, func_a (ns)
+     - 3.459 / 0.502
+     - 3.436 / 0.473
+   * - clk_fab insertion / skew, func_a (ns)
+     - **3.557** / 0.569
+     - 3.453 / **0.617**
+   * - clock-pin slew at tt (ps)
+     - 128
+     - 130
+   * - static drop
+     - 0.345%
+     - 0.338% (6.08 mV)
+   * - power, workload (mW)
+     - 123.0
+     - 122.1
+
+Not run on pass 20: a ``--release`` run, and a whole ``make test`` (its
+steps ran one by one, as the README says).

@@ -11,6 +11,10 @@ commit.
      - Commit
      - Tag
      - Signed off
+   * - 1.3
+     - 9227c32
+     - none
+     - no, one own script misses
    * - 1.2
      - bfb8e88
      - v1.2
@@ -23,6 +27,16 @@ commit.
      - b7fee22
      - v1.0
      - no
+
+Release 1.3 (9227c32, not signed off)
+-------------------------------------
+
+Release 1.3 is pass 20's build (runs/pass18.rst), a new layout with release
+1.2's pins. Its ``make signoff`` ran the sign-off command with ``--record``
+(runs/signoff.csv), and the clock report missed clk_fab's skew. No
+``--release`` run was made, and no tag was set: a run of pass 19's build was
+stopped when pass 19 was found to have moved the pins, and pass 20 ended
+with too little time left for one before this landing.
 
 Release 1.2 (bfb8e88, not signed off)
 -------------------------------------

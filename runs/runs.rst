@@ -317,3 +317,13 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0
      - 36,218 cells synthesized, 0.352 mm2 cells
      - pass18.rst
+   * - pass 20
+     - 61b35b8, then 607dc17 and 9227c32
+     - ``make signoff`` on 15 threads from a fresh clone, pins frozen, clocks at met3 and above, ECO route on its third attempt: SIGNOFF PASS (29), own scripts 9 of 10 (clk_fab skew 0.617 ns)
+     - +0.868 (sign-off, ss)
+     - 0.000
+     - +0.052 (ff)
+     - 0
+     - 0 router markers, drc 0
+     - 36,218 cells synthesized, 0.351 mm2 cells
+     - pass18.rst
