@@ -356,8 +356,18 @@ releases them through its own reset synchronizers, so the SoC needs no timing
 on the release, and the SDCs check no removal. Each reset must stay low for at
 least 320 ns with clk_fab and the selected core clock running. rst_core_n
 returns the mux to format A, so clk_a must run when rst_core_n is released,
-even at a format B station. While either reset is low, s_axis_tready is low,
-and wr_inhibit is high from rst_core_n until the first scan finds a sync mark.
+even at a format B station. wr_inhibit is high from rst_core_n until the first
+scan finds a sync mark.
+
+s_axis_tready is low while rst_fab_n is low. After rst_core_n falls it changes
+only at clk_fab edges, because the core reset reaches the clk_fab side through
+a two-stage synchronizer. It can still be high at the first three clk_fab
+edges after the fall, or four where the fall comes too close before an edge
+for the synchronizer, and is low from then on until the crossing is back.
+Beats taken at those edges are abandoned, and the block discards the rest of a
+packet left open by them up to its tlast, so the host should finish that
+packet as it stands. A host that samples s_axis_tready within its 9.0 ns input
+budget therefore always agrees with the block on which beats moved.
 
 test_mode and scan_en are static in mission mode and must be tied or held
 low there. In test mode the resets act directly on every register, clk_scan

@@ -557,10 +557,14 @@ Resets
 
 Either reset abandons the command packet in progress, the whole commands still
 waiting in the command FIFO, and the output packet in progress. s_axis_tready
-is low while either side is in reset and until the crossing between them is
-back. It falls with the reset itself, not at a clk_fab edge, and a beat that is
-still taken at the first clk_fab edge after rst_core_n falls is abandoned with
-those before it. After rst_core_n alone, the parser discards input, uncounted,
+is low while rst_fab_n is low, and falls with it. rst_core_n reaches the
+clk_fab side through a two-stage synchronizer, so s_axis_tready changes only at
+clk_fab edges then. It may still be high at the first three clk_fab edges after
+rst_core_n falls, and is low at every later edge until the crossing is back.
+Where rst_core_n falls too close before an edge for the synchronizer to take it
+there, the count starts at the next edge. Beats taken at those edges are
+abandoned with those before them, and count in the packet position at s_axis
+as both sides saw them. After rst_core_n alone, the parser discards input, uncounted,
 up to the next tlast if a packet was open at s_axis, and an output packet
 already started is closed as a cut packet (Packets out). After rst_fab_n both
 streams start at a packet boundary. Only rst_fab_n drops m_axis_tvalid before

@@ -82,8 +82,6 @@ names.
      - sky130_fd_sc_hd__mux2_4, internal clk_fab (A1 = clk_scan, S = test_mode)
    * - u_core_reset, u_fab_reset
      - svs_reset_sync on clk_core and clk_fab
-   * - u_core_fab_reset
-     - svs_reset_sync of rst_core_n on clk_fab, for the host's beat registers
 
 Every SRAM wrapper registers dout0 and dout1 at the rising edge after the read
 (register ``dout0_q``, ``dout1_q``), so a read issued with address in cycle t
@@ -194,15 +192,23 @@ pointer or toggle that the reset moved.
 ``core_alive`` is a core register, cleared by the core reset and set when it
 ends. ``fab_alive`` is the same on clk_fab. Each side holds its end of every
 crossing cleared, synchronously on its own clock, while its own alive flag or
-the synchronized flag of the other side is low. s_axis_tready is low then.
-A reset of one side therefore never clears a crossing end of the running side
-asynchronously, and the running side stops its crossing accesses on its own
-clock before it clears its end. The one exception is on the host side, and it
-holds no crossing end: rst_core_n, through its own synchronizer on clk_fab
-(u_core_fab_reset), clears s_axis_tready, the port register, the skid buffer
-and the formatter's source as it falls, so that no beat is taken and no list
-header is sent in the two or three clk_fab cycles before the host sees
-core_alive fall. The minimum reset length of 320 ns covers a
+the synchronized flag of the other side is low. A reset of one side therefore
+never clears a crossing end of the running side asynchronously, and the
+running side stops its crossing accesses on its own clock before it clears its
+end.
+
+On the host side the same link flag also clears the port register, the skid
+buffer and the formatter's source, synchronously, and s_axis_tready follows
+it one edge later. rst_core_n thus reaches every clk_fab register, and every
+output of the host's streams, only at clk_fab edges, so the host and the block
+always agree on which beats moved. The price is that s_axis_tready can still be
+high at the first three clk_fab edges after rst_core_n falls (two synchronizer
+stages and the ready register), or four where the fall comes too close before
+an edge for the first stage. Beats taken there are abandoned with the
+command FIFO, and the packet position at s_axis, which follows every
+handshake at the port, tells the parser whether to discard the rest of a
+packet. A list header that the formatter starts in those cycles goes out and
+is closed with ABORT (Interface, Packets out). The minimum reset length of 320 ns covers a
 format switch of the clock mux (about 6 cycles of clk_a and clk_b with
 clk_core stopped), three clk_core cycles to see the flag, and the reset
 synchronizers.
@@ -272,8 +278,6 @@ Resets
 
 Both resets are active low and asserted asynchronously, and each passes a
 reset synchronizer (u_core_reset, u_fab_reset) that releases on its own clock.
-rst_core_n also passes u_core_fab_reset on clk_fab, for the host's beat
-registers (Clocks and crossings).
 rst_core_n also clears the mux's enable synchronizers, so clk_core stops and
 restarts in format A two clk_a cycles after the reset ends. The crossing ends
 are cleared synchronously by the alive flags described under Clocks and

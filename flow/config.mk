@@ -123,9 +123,10 @@ export GLOBAL_ROUTE_ARGS    ?= -congestion_iterations 30 -congestion_report_iter
 # Clock balance after global routing (clock_balance.tcl): leaves earlier than
 # this before their tree's latest sink get a series clock buffer. The skew
 # target is 0.6 ns on the routed SPEF. The global-route estimate read clk_fab's
-# skew 0.08 ns below the SPEF in passes 7 and 8, and the sinks of one leaf
-# spread by up to 0.05 ns, which leaves 0.07 ns.
-export CLOCK_BALANCE_TARGET ?= 0.40
+# skew 0.08 ns below the SPEF in passes 7 and 8 and 0.2 ns below it in pass
+# 20, so clk_fab aims lower. No series cell is shorter than 0.28 ns, so a leaf
+# up to 0.33 ns early stays where it is.
+export CLOCK_BALANCE_TARGET ?= core 0.40 fab 0.30
 
 # Antenna repair runs in POST_GLOBAL_ROUTE_TCL with a ratio margin, so the
 # stock pass without one is left out.
@@ -152,3 +153,10 @@ export ECO_HOLD_BUFFER      = sky130_fd_sc_hd__dlygate4sd3_1
 export ECO_HOLD_ROUNDS      = 4
 export ECO_HOLD_SETUP_GUARD = 1.5
 export ECO_ANTENNA_ROUNDS   = 3
+# Clock balance on the routed extraction (eco.tcl), in one mode. It acts only
+# on leaves more than ECO_CLOCK_SKEW early, which leaves 0.1 ns of the 0.6 ns
+# target for the nets it routes again. On pass 20's database it took clk_fab
+# from 0.632 to 0.472 ns with 172 series cells, routed clean.
+export ECO_CLOCK_MODE       = func_a
+export ECO_CLOCK_SKEW       = 0.50
+export ECO_CLOCK_TARGET     = 0.35

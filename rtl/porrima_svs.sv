@@ -37,7 +37,6 @@ module porrima_svs #(
     logic clk_fab_int;
     logic core_rst_n;
     logic fab_rst_n;
-    logic core_fab_rst_n;
     logic sel_b;
     logic on_a;
     logic on_b;
@@ -68,15 +67,6 @@ module porrima_svs #(
         .rst_in_n  (rst_fab_n),
         .test_mode (test_mode),
         .rst_n     (fab_rst_n)
-    );
-
-    // rst_core_n on clk_fab, for the host's beat registers only. The crossing
-    // ends on clk_fab still wait for core_alive.
-    svs_reset_sync u_core_fab_reset (
-        .clk       (clk_fab_int),
-        .rst_in_n  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_n     (core_fab_rst_n)
     );
 
     // Scan control and registers
@@ -436,7 +426,6 @@ module porrima_svs #(
     svs_host u_host (
         .clk            (clk_fab_int),
         .rst_n          (fab_rst_n),
-        .core_rst_n     (core_fab_rst_n),
         .s_axis_tdata   (s_axis_tdata),
         .s_axis_tvalid  (s_axis_tvalid),
         .s_axis_tready  (s_axis_tready),

@@ -4,13 +4,12 @@
 // The formatter fills the m_axis register from the response FIFO or from a
 // handed-over rewrite list, one whole packet at a time, and closes a packet cut
 // by a reset with one or two ABORT words, counting its words from the header.
-// The registers that take beats or choose the source stop at once in a core
-// reset, while the crossing ends stop on this clock when the link falls.
+// A core reset reaches this side only as the link falling on clk, so every
+// register here, the ready output among them, changes only at clk edges.
 
 module svs_host (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        core_rst_n,
 
     input  logic [31:0] s_axis_tdata,
     input  logic        s_axis_tvalid,
@@ -70,22 +69,20 @@ module svs_host (
     assign command_clear = !link_up;
     assign response_clear = !link_up;
 
-    // The core reset clears the beat registers and the source as it falls, so
-    // that no beat is taken and no list header goes out for a core in reset.
-    // It is asserted asynchronously to clk, so it is never used as data.
-    logic stream_rst_n;
-
-    assign stream_rst_n = rst_n && core_rst_n;
-
     // Port register
+    // A beat taken while the link is down, or at the edge at which it falls,
+    // is abandoned: the register drops it while the link is down.
     logic [31:0] port_data;
     logic        port_last;
     logic        port_valid;
     logic        port_ready;
     logic        arrived;
 
-    always_ff @(posedge clk or negedge stream_rst_n) begin
-        if (!stream_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_valid <= 1'b0;
+            port_ready <= 1'b0;
+        end else if (!link_up) begin
             port_valid <= 1'b0;
             port_ready <= 1'b0;
         end else begin
@@ -133,8 +130,10 @@ module svs_host (
         end
     end
 
-    always_ff @(posedge clk or negedge stream_rst_n) begin
-        if (!stream_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_count <= 2'd0;
+        end else if (!link_up) begin
             skid_count <= 2'd0;
         end else begin
             skid_count <= skid_count_next;
@@ -151,9 +150,11 @@ module svs_host (
     end
 
     // The ready register only rises with the buffer empty, because a beat can
-    // still arrive in each of the two cycles after it falls.
-    always_ff @(posedge clk or negedge stream_rst_n) begin
-        if (!stream_rst_n) begin
+    // still arrive in each of the two cycles after it falls. It follows the
+    // link one edge later, so it is high at up to three edges after the core
+    // reset falls: two in the link's synchronizer and one here.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             s_axis_tready <= 1'b0;
         end else begin
             s_axis_tready <= link_up && (skid_count_next == 2'd0);
@@ -308,8 +309,8 @@ module svs_host (
     assign list_word_pop = load && !abort && link_up && (source == SOURCE_LIST) && list_word_valid;
     assign list_done = list_word_pop && list_word_last;
 
-    always_ff @(posedge clk or negedge stream_rst_n) begin
-        if (!stream_rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             source <= SOURCE_NONE;
             drain_list <= 1'b0;
             list_total <= 10'd0;

@@ -30,7 +30,7 @@ reason = "the OpenRAM views limit addr and wmask to 0.04 ns of slew, which at th
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func_a", "func_b"]
-reason = "asynchronous core reset, released through u_core_reset and the clock mux's two synchronizers on the core side, and through u_core_fab_reset on clk_fab for the host's beat registers and formatter source; shift holds it high"
+reason = "asynchronous core reset, released through u_core_reset and the clock mux's two synchronizers on the core side; the clk_fab side sees it only through core_alive's synchronizer; shift holds it high"
 
 [[crossing]]
 scheme = "reset"

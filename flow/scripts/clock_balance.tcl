@@ -9,7 +9,7 @@
 # (runs/clock_tree.rst, round 6).
 #
 # So once the design is routed globally, each tree is timed at the slow
-# corner, and every leaf unit whose sinks all arrive more than
+# corner, and every leaf unit whose sinks all arrive more than the tree's
 # CLOCK_BALANCE_TARGET before the tree's latest sink gets a clock buffer in
 # series at its input, beside it. A leaf unit is a clock gate whose sinks are
 # registers, or a leaf buffer: a clock buffer whose net feeds only register or
@@ -25,7 +25,8 @@
 # slew into one clkbuf_16 input (6 fF): the smallest series delay is 0.28 ns,
 # so no unit can be moved by less. A second round treats units that the first
 # left short, and each round is routed incrementally. Setup and hold are then
-# repaired again, with the flow's margins, since capture clocks moved.
+# repaired again, with the flow's margins, since capture clocks moved. The ECO
+# stage (eco.tcl) uses the same units and cells on the routed extraction.
 
 set ::clock_balance_cells {
   sky130_fd_sc_hd__clkbuf_1        0.28
@@ -115,11 +116,14 @@ proc ::cb_is_leaf { inst } {
 # Leaf units of each tree with their sinks' latest arrival, the tree's latest
 # and earliest sink, and the sinks that belong to no unit:
 # {tree {latest earliest {unit arrival ...} {pin ...}}}
-proc ::cb_survey {} {
+proc ::cb_survey { { hold_test_mode 1 } } {
   # The flow's SDC leaves test_mode free with an input delay, so the latest
   # arrival at a clock pin would be test_mode's, through the scan muxes. The
-  # survey holds it at 0, as the function modes do, and frees it after.
-  set_case_analysis 0 [get_ports test_mode]
+  # survey holds it at 0, as the function modes do, and frees it after. A
+  # function mode's own SDC already holds it.
+  if { $hold_test_mode } {
+    set_case_analysis 0 [get_ports test_mode]
+  }
   report_checks -path_delay max > /dev/null
   set result {}
   foreach {tree root} {core u_clock_mux.u_scan_mux fab u_clock_mux.u_fab_mux} {
@@ -160,22 +164,54 @@ proc ::cb_survey {} {
     }
     dict set result $tree [list $latest $earliest $units $loose]
   }
-  unset_case_analysis [get_ports test_mode]
+  if { $hold_test_mode } {
+    unset_case_analysis [get_ports test_mode]
+  }
   return $result
 }
 
-proc ::cb_report { label survey } {
+# The series cell that lands a unit at ARRIVAL nearest the middle of the
+# window from LOW to 0.05 ns below LATEST, with its landing, or {} if even the
+# smallest overshoots
+proc ::cb_pick { arrival low latest } {
+  set middle [expr { ($low + $latest) / 2.0 }]
+  set best {}
+  foreach {cell delay} $::clock_balance_cells {
+    set landing [expr { $arrival + $delay }]
+    if { $landing < $low || $landing > $latest - 0.05 } {
+      continue
+    }
+    if { $best == {} || abs($landing - $middle) < abs([lindex $best 1] - $middle) } {
+      set best [list $cell $landing]
+    }
+  }
+  return $best
+}
+
+proc ::cb_insert { unit cell name } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set input [::cb_input $unit]
+  lassign [$unit getLocation] x y
+  # The database's instance name, brackets escaped, is a pattern that finds
+  # the same instance in the timer
+  set pin [get_pins -of_objects [get_cells [$unit getName]] -filter "name == [[$input getMTerm] getName]"]
+  if { [llength $pin] != 1 || [sta::sta_to_db_pin $pin] != $input } {
+    utl::error FLW 1165 "Clock balance: the timer does not find the input of [$unit getName]."
+  }
+  insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins $pin \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
+proc ::cb_report { label survey { parasitics "global-route parasitics" } } {
   dict for {tree data} $survey {
     lassign $data latest earliest
-    utl::info FLW 1160 [format "Clock balance, %s, clk_%s: latest %.3f, earliest %.3f, skew %.3f ns (slow corner, global-route parasitics)" \
-      $label $tree $latest $earliest [expr { $latest - $earliest }]]
+    utl::info FLW 1160 [format "Clock balance, %s, clk_%s: latest %.3f, earliest %.3f, skew %.3f ns (slow corner, %s)" \
+      $label $tree $latest $earliest [expr { $latest - $earliest }] $parasitics]
   }
 }
 
 proc ::clock_balance {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set target $::env(CLOCK_BALANCE_TARGET)
   estimate_parasitics -global_routing
   set survey [::cb_survey]
   ::cb_report before $survey
@@ -184,8 +220,8 @@ proc ::clock_balance {} {
     set edits {}
     dict for {tree data} $survey {
       lassign $data latest earliest units loose
+      set target [dict get $::env(CLOCK_BALANCE_TARGET) $tree]
       set low [expr { $latest - $target }]
-      set middle [expr { $latest - $target / 2.0 }]
       foreach item $loose {
         lassign $item pin arrival
         if { $arrival < $low - 0.02 } {
@@ -197,23 +233,12 @@ proc ::clock_balance {} {
         if { $arrival >= $low - 0.02 } {
           continue
         }
-        set best ""
-        foreach {cell delay} $::clock_balance_cells {
-          set landing [expr { $arrival + $delay }]
-          if { $landing < $low || $landing > $latest - 0.05 } {
-            continue
-          }
-          if { $best == "" || abs($landing - $middle) < abs($best_landing - $middle) } {
-            set best $cell
-            set best_landing $landing
-          }
-        }
+        lassign [::cb_pick $arrival $low $latest] best landing
         if { $best == "" } {
-          # Even the smallest cell overshoots: the unit stays as it is
           utl::warn FLW 1162 [format "Clock balance: no series cell fits %s at %.3f ns." [$unit getName] $arrival]
           continue
         }
-        lappend edits [list $unit $best $arrival $best_landing]
+        lappend edits [list $unit $best $arrival $landing]
       }
     }
     if { [llength $edits] == 0 } {
@@ -222,18 +247,7 @@ proc ::clock_balance {} {
     global_route -start_incremental
     foreach edit $edits {
       lassign $edit unit cell arrival landing
-      set input [::cb_input $unit]
-      set name "[$unit getName]_balance$round"
-      lassign [$unit getLocation] x y
-      # The database's instance name, brackets escaped, is a pattern that
-      # finds the same instance in the timer
-      set pin [get_pins -of_objects [get_cells [$unit getName]] -filter "name == [[$input getMTerm] getName]"]
-      if { [llength $pin] != 1 || [sta::sta_to_db_pin $pin] != $input } {
-        utl::error FLW 1165 "Clock balance: the timer does not find the input of [$unit getName]."
-      }
-      insert_buffer -buffer_cell $cell -net [[$input getNet] getName] -load_pins $pin \
-        -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-        -buffer_name $name -net_name ${name}_net
+      ::cb_insert $unit $cell "[$unit getName]_balance$round"
       utl::info FLW 1163 [format "Clock balance round %d: %s before %s, unit at %.3f ns, aimed at %.3f ns." \
         $round $cell [$unit getName] $arrival $landing]
       incr inserted

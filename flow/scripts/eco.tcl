@@ -1,6 +1,6 @@
-# ECO repair of one mode on the routed database: electrical limits, setup and
-# hold at the sign-off corners, then legalization and global routes for the
-# nets that changed
+# ECO repair of one mode on the routed database: clock balance (in one mode),
+# electrical limits, setup and hold at the sign-off corners, then legalization
+# and global routes for the nets that changed
 
 source $::env(PLATFORM_TCL)
 read_db $::env(ECO_ODB)
@@ -79,6 +79,40 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# Clock balance on the routed extraction
+#
+# The balance after global routing (clock_balance.tcl) works on global-route
+# parasitics, which read clk_fab's skew 0.08 to 0.2 ns below the routed SPEF
+# (pass 20: 0.414 against 0.617 ns). In ECO_CLOCK_MODE's session each tree is
+# timed again on the extraction, and every leaf unit that arrives more than
+# ECO_CLOCK_SKEW before the tree's latest sink gets a series clock buffer,
+# aimed at the window from ECO_CLOCK_TARGET before the latest sink to 0.05 ns
+# before it. A tree within ECO_CLOCK_SKEW is left as it is.
+set balanced 0
+if { !$keep && $mode eq $::env(ECO_CLOCK_MODE) } {
+  source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+  set survey [::cb_survey 0]
+  ::cb_report "$mode, routed" $survey "routed extraction"
+  dict for {tree data} $survey {
+    lassign $data latest earliest units
+    dict for {unit arrival} $units {
+      if { $arrival >= $latest - $::env(ECO_CLOCK_SKEW) } {
+        continue
+      }
+      lassign [::cb_pick $arrival [expr { $latest - $::env(ECO_CLOCK_TARGET) }] $latest] cell landing
+      if { $cell == "" } {
+        utl::warn FLW 1162 [format "Clock balance: no series cell fits %s at %.3f ns." [$unit getName] $arrival]
+        continue
+      }
+      ::cb_insert $unit $cell "[$unit getName]_eco_balance"
+      utl::info FLW 1163 [format "Clock balance, routed: %s before %s, unit at %.3f ns, aimed at %.3f ns." \
+        $cell [$unit getName] $arrival $landing]
+      incr balanced
+    }
+  }
+}
+utl::info FLW 1164 "Clock balance, routed: $balanced series clock buffers inserted."
 
 # SRAM outputs over their load limit
 #
