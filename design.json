@@ -75,7 +75,7 @@
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
       "+test=scan_control +gaps=10",
-      "+test=reset_ready,reset_held,cut_list,lock_after_start,stop_records"
+      "+test=reset_ready,reset_held,cut_list,lock_after_start,stop_records,reset_beat"
     ]
   },
   "spec": "doc/plan.rst",

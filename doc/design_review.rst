@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements by working concrete
 cases through it. The first review gave DR-1 to DR-18 and the second R2-1 to
 R2-5. The review of release 1.1 gave R3-1 to R3-5, and the review of release
 1.3's changes to the host side, the status words and the SRAM read budget gave
-R4-1 to R4-3. Each row gives the failing case, its severity, the fix now in the plan
+R4-1 to R4-3. R4-4 was found by reasoning on the host side's rework that
+fixed R4-1 and R4-2. Each row gives the failing case, its severity, the fix now in the plan
 and the test or run that covers it. "Planned" marks a covering test or run that
 has not been run on the design yet. Bench results are from commit 5e0a999
 (twelve runs, all passing).
@@ -160,17 +161,22 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The final report no longer times the block; the ECO stage's report, one session a mode, is the flow's last timing.
      - pass 12, pass 14 and pass 15: no timing report in 6_final
    * - R4-1
-     - s_axis_tready now falls asynchronously with rst_core_n. If rst_core_n falls within the host's input budget before a clk_fab edge (about 9 ns of each 20 ns), the host can see tready high at that edge while the block's packet position at s_axis sees it low, or the reverse. A MAP_UPDATE header taken only in the host's view leaves no discard, so its payload is parsed as a header (0x03008001 acts as FORMAT B); a closing beat taken only in the host's view leaves a discard that drops the host's next packet uncounted.
+     - s_axis_tready fell asynchronously with rst_core_n. If rst_core_n fell within the host's input budget before a clk_fab edge (about 9 ns of each 20 ns), the host could see tready high at that edge while the block's packet position at s_axis saw it low. A MAP_UPDATE header taken only in the host's view left no discard, so its payload was parsed as a header (0x03000001 acted as FORMAT B). A closing beat taken only in the host's view left a discard that dropped the host's next packet uncounted.
      - serious
-     - **Open.** A tready that falls at a clk_fab edge cannot be low at every edge while rst_core_n is low, which the interface asks for, and one that falls asynchronously cannot be seen alike on both sides. A fix needs a rule for the host at that edge and a new layout.
-     - worked by reasoning and a short simulation of svs_host with an 8 ns host input path; the bench, which has no port delays, does not show it
+     - Fixed. rst_core_n reaches the clk_fab side only through core_alive's synchronizer. The port register, the skid count and the formatter's source clear synchronously while the link is down, and s_axis_tready follows the link one edge later, so it changes only at clk_fab edges and can be high at the first three edges after the fall. Beats taken there are abandoned and counted in the packet position at s_axis (interface, Resets).
+     - bench run reset_beat: a host that sees tready through 8 ns, rst_core_n falling 0.5 to 7.5 ns before the edge, a MAP_UPDATE header and a REG_WRITE's last beat at that edge; fails on release 1.3's RTL; tready assertion at every clk_fab edge
    * - R4-2
-     - rst_core_n clears the formatter's source asynchronously, so the m_axis register, which only rst_fab_n clears, can take a mix of old and new next-word bits at the edge where it falls (for example tvalid with a header of type 0x04), and m_axis_tvalid can go metastable at the port.
+     - rst_core_n cleared the formatter's source asynchronously, so the m_axis register, which only rst_fab_n clears, could take a mix of old and new next-word bits at the edge where it fell (for example tvalid with a header of type 0x04), and m_axis_tvalid could go metastable at the port.
      - serious
-     - **Open.** The same change as R4-1 is needed. A word so taken is followed by ABORT, since the link then falls.
-     - worked by reasoning only
+     - Fixed with R4-1. The source and the list length clear synchronously while the link is down, so every input of the m_axis register changes only at clk_fab edges.
+     - by reasoning on the RTL; no asynchronous reset in svs_host other than rst_fab_n's; bench runs cut_list and reset_lists
    * - R4-3
      - A START with a wedge count of 0, or without a valid table, is rejected, so it clears neither the lock bit nor words 1 to 3, where the interface said that START clears them and that START waits for a valid table.
      - minor
      - The interface now says that a rejected START changes nothing but its count, and that START is rejected, not held, without a valid table.
      - interface text; bench run reset_packets checks that a START without a table is rejected and counted; a START with a count of 0 is not driven by the bench
+   * - R4-4
+     - The rewrite scheduler's list counts in u_rewrite are cleared asynchronously by rst_core_n, and the formatter copies a handed-over list's count into list_total on clk_fab. If rst_core_n falls in the two clk_fab cycles before the link falls, just as a list is started, list_total can sample a count that is changing.
+     - minor
+     - None. list_total then has a whole clk_fab cycle (20 ns) to settle before the m_axis register takes the header built from it, as a synchronizer's second stage would. Whatever length that header carries, the link falls within two edges and ABORT closes the packet, counted from the header as sent (interface, Packets out). Counts kept through the reset would need clk_core, which the clock mux stops during rst_core_n.
+     - by reasoning on the RTL; bench run cut_list sweeps rst_core_n across the hand-over in 5 ns steps (without metastability)

@@ -359,7 +359,8 @@ returns the mux to format A, so clk_a must run when rst_core_n is released,
 even at a format B station. wr_inhibit is high from rst_core_n until the first
 scan finds a sync mark.
 
-s_axis_tready is low while rst_fab_n is low. After rst_core_n falls it changes
+rst_fab_n clears s_axis_tready and m_axis_tvalid at once, so the host's own
+stream logic must be reset with it. After rst_core_n falls s_axis_tready changes
 only at clk_fab edges, because the core reset reaches the clk_fab side through
 a two-stage synchronizer. It can still be high at the first three clk_fab
 edges after the fall, or four where the fall comes too close before an edge

@@ -70,8 +70,8 @@ module svs_host (
     assign response_clear = !link_up;
 
     // Port register
-    // A beat taken while the link is down, or at the edge at which it falls,
-    // is abandoned: the register drops it while the link is down.
+    // Beats still here or in the skid buffer when the link falls are dropped,
+    // and those already in the command FIFO go with its clear.
     logic [31:0] port_data;
     logic        port_last;
     logic        port_valid;
@@ -151,8 +151,8 @@ module svs_host (
 
     // The ready register only rises with the buffer empty, because a beat can
     // still arrive in each of the two cycles after it falls. It follows the
-    // link one edge later, so it is high at up to three edges after the core
-    // reset falls: two in the link's synchronizer and one here.
+    // link one edge later, so after a core reset it can stay high for three
+    // edges, two in the link's synchronizer and one here.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             s_axis_tready <= 1'b0;

@@ -265,28 +265,49 @@ module porrima_svs_tb;
 
   // s_axis handshakes, sampled 0.1 ns ahead of each rising clk_fab edge, where no reset edge falls
   realtime fab_edge_at = 0;
+  int core_reset_edge = 0;
   int abandoned_beats = 0;
+
+  // host that sees s_axis_tready through an 8 ns input path
+  bit host_delayed = 0;
+  logic tready_seen = 0;
+  bit ready_seen = 0;
+
+  always @(s_axis_tready) tready_seen <= #8.0 s_axis_tready;
 
   initial begin
     #10.971;
     forever begin
       check_fab_edge();
+      check_host_view();
       #20.0;
     end
   end
 
-  // A beat may still be taken at the first edge after rst_core_n falls, and is then abandoned.
+  // s_axis_tready follows rst_core_n through the link's two synchronizer stages and its own register, so it may
+  // still be high at the first three edges after the fall. A beat taken there is abandoned.
   function automatic void check_fab_edge();
-    bit first_edge = rst_fab_n && core_resets > 0 && core_reset_at > fab_edge_at;
+    if (core_resets > 0 && core_reset_at > fab_edge_at) core_reset_edge = 1;
+    else core_reset_edge++;
     if ((!rst_core_n || !rst_fab_n) && s_axis_tready === 1'b1) begin
-      if (!rst_core_n && first_edge) begin
+      if (!rst_core_n && rst_fab_n && core_reset_edge <= 3) begin
         if (s_axis_tvalid === 1'b1) abandoned_beats++;
+      end else if (rst_fab_n) begin
+        fail($sformatf("s_axis_tready high at clk_fab edge %0d after rst_core_n fell, %0.1f ns after the fall", core_reset_edge,
+                       $realtime + 0.1 - core_reset_at));
       end else begin
-        fail($sformatf("s_axis_tready high at a clk_fab edge %0.1f ns after %s fell",
-                       $realtime + 0.1 - (rst_fab_n ? core_reset_at : fab_reset_at), rst_fab_n ? "rst_core_n" : "rst_fab_n"));
+        fail($sformatf("s_axis_tready high at a clk_fab edge %0.1f ns after rst_fab_n fell", $realtime + 0.1 - fab_reset_at));
       end
     end
     fab_edge_at = $realtime + 0.1;
+  endfunction
+
+  // Host and block must agree on every beat.
+  function automatic void check_host_view();
+    ready_seen = tready_seen === 1'b1;
+    if (host_delayed && s_axis_tvalid === 1'b1 && ready_seen != (s_axis_tready === 1'b1))
+      fail($sformatf("with s_axis_tvalid high the host sees s_axis_tready %b 8 ns late and the port shows %b at this clk_fab edge, %0.1f ns after rst_core_n fell",
+                     ready_seen, s_axis_tready, $realtime + 0.1 - core_reset_at));
   endfunction
 
   always @(posedge clk_fab) begin
@@ -689,7 +710,7 @@ module porrima_svs_tb;
     taken = 0;
     for (int cycle = 0; cycle < patience && !taken; cycle++) begin
       #18.9;
-      taken = s_axis_tready === 1'b1 && rst_fab_n;
+      taken = (host_delayed ? tready_seen : s_axis_tready) === 1'b1 && rst_fab_n;
       @(posedge clk_fab);
       #1;
     end
@@ -1668,7 +1689,7 @@ module porrima_svs_tb;
     return (32'(sync_len) << 24) | (32'(reassign) << 16) | (32'(shift) << 12) | (32'(window) << 8) | 32'(offset);
   endfunction
 
-  // rst_core_n alone at points across a clk_fab cycle, with STATUS offered from the edge after it or the edge before it
+  // rst_core_n alone at points across a clk_fab cycle, with STATUS offered from one of the edges after it or the edge before it
   task automatic run_reset_ready();
     bit taken;
     int packet_index;
@@ -1681,31 +1702,40 @@ module porrima_svs_tb;
     clear_received();
     setup_scans(48);
 
-    // offered from the first edge after the fall
+    // Offered from the second to the fifth edge after the fall. A STATUS taken while rst_core_n is low is abandoned,
+    // one offered later waits, and a second STATUS after the reset is always answered.
     for (int step = 0; step < 16; step++) begin
-      wait_idle_output(20);
-      count_before = rx_type_count[8'h81];
-      @(posedge clk_fab);
-      #(0.6 + 1.2 * step);
-      fork
-        pulse_reset(1, 0, RESET_NS);
-      join_none
-      wait (rst_core_n === 1'b0);
-      phase = core_reset_at - fab_edge_at;
-      @(posedge clk_fab);
-      #1;
-      offer_beat(32'h0900_0000, 1, 500, taken);
-      wait (rst_core_n === 1'b1);
-      if (!taken) begin
-        fail($sformatf("STATUS offered after rst_core_n fell %0.1f ns into a clk_fab cycle was never taken", phase));
-        continue;
+      for (int first = 2; first <= 5; first++) begin
+        wait_idle_output(20);
+        count_before = rx_type_count[8'h81];
+        @(posedge clk_fab);
+        #(0.6 + 1.2 * step);
+        fork
+          pulse_reset(1, 0, RESET_NS);
+        join_none
+        wait (rst_core_n === 1'b0);
+        phase = core_reset_at - fab_edge_at;
+        repeat (first - 1) @(posedge clk_fab);
+        #1;
+        offer_beat(32'h0900_0000, 1, 500, taken);
+        wait (rst_core_n === 1'b1);
+        if (!taken) begin
+          fail($sformatf("STATUS offered from clk_fab edge %0d after rst_core_n fell %0.1f ns into a cycle was never taken", first, phase));
+          continue;
+        end
+        expected = tx_taken_at < core_release_at ? 1 : 2;
+
+        read_status();
+        wait_idle_output(50);
+        answers = rx_type_count[8'h81] - count_before;
+        for (int p = find_packet(8'h81, count_before); p >= 0 && p < rx_first.size(); p++)
+          if (rx_cut[p]) fail("a STATUS answer after rst_core_n was cut");
+        if (answers != expected)
+          fail($sformatf("STATUS offered from clk_fab edge %0d after rst_core_n fell %0.1f ns into a cycle, taken %0.1f ns after the fall, and a STATUS after the reset gave %0d answers, expected %0d",
+                         first, phase, tx_taken_at - core_reset_at, answers, expected));
+        packet_index = find_whole(8'h81, count_before);
+        if (packet_index >= 0) check_reset_answer(packet_index, register_word(0, 2, 2, 8), "first STATUS answer after rst_core_n");
       end
-      if (tx_taken_at < core_release_at)
-        fail($sformatf("STATUS taken %0.1f ns after rst_core_n fell %0.1f ns into a clk_fab cycle, while it was low",
-                       tx_taken_at - core_reset_at, phase));
-      wait_answer(8'h81, count_before, packet_index);
-      if (packet_index < 0) fail($sformatf("STATUS offered in rst_core_n, which fell %0.1f ns into a clk_fab cycle, got no answer", phase));
-      else check_reset_answer(packet_index, register_word(0, 2, 2, 8), "STATUS offered in rst_core_n");
     end
 
     // offered at the edge before the fall, so the first edge after it may still take the beat
@@ -1734,7 +1764,7 @@ module porrima_svs_tb;
         fail($sformatf("STATUS taken %0.1f ns after rst_core_n fell and a STATUS after the reset gave %0d answers, expected %0d",
                        tx_taken_at - core_reset_at, answers, expected));
     end
-    note($sformatf("%0d beats taken at the first clk_fab edge after rst_core_n and abandoned", abandoned_beats));
+    note($sformatf("%0d beats taken in the first three clk_fab edges after rst_core_n and abandoned", abandoned_beats));
   endtask
 
   function automatic logic [7:0] held_address(int index);
@@ -2053,6 +2083,103 @@ module porrima_svs_tb;
     note($sformatf("records after STOP: %0d none, %0d one, %0d two, %0d three, %0d four", tally[0], tally[1], tally[2], tally[3], tally[4]));
   endtask
 
+  // From a clk_fab edge plus 1 ns, rst_core_n falls lead ns before the next edge, or a little earlier, clear of other clock edges.
+  task automatic reset_before_edge(real lead);
+    realtime fall = $realtime + 19.0 - lead;
+    while (near_edge(fall)) fall -= 0.137;
+    #(fall - $realtime);
+    pulse_reset(1, 0, RESET_NS);
+  endtask
+
+  // STATUS after the reset, which must give the reset state
+  task automatic status_after_beat(string when);
+    bit taken;
+    int packet_index;
+    int count_before = rx_type_count[8'h81];
+    logic [31:0] word0;
+
+    offer_beat(32'h0900_0000, 1, 500, taken);
+    if (!taken) begin
+      fail($sformatf("%s: STATUS never taken", when));
+      return;
+    end
+    wait_answer(8'h81, count_before, packet_index);
+    if (packet_index < 0) begin
+      fail($sformatf("%s: STATUS got no answer", when));
+      return;
+    end
+    word0 = rx_words[rx_first[packet_index] + 1];
+    if (word0[1]) fail($sformatf("%s: STATUS word 0 %08h shows format B", when, word0));
+    else check_reset_answer(packet_index, register_word(0, 2, 2, 8), when);
+  endtask
+
+  task automatic wait_ready_seen();
+    wait (rst_core_n === 1'b1);
+    do @(posedge clk_fab); while (!ready_seen);
+    #1;
+  endtask
+
+  // rst_core_n alone, falling 0.5 to 7.5 ns before the clk_fab edge at which a beat is offered, for a host that sees
+  // s_axis_tready 8 ns late
+  task automatic run_reset_beat();
+    bit taken;
+    real lead;
+    string when;
+
+    random_reset(1, 1);
+    clear_received();
+    read_status();
+    sync_len = status[7][29:24];
+    host_delayed = 1;
+
+    // MAP_UPDATE header at the first edge after the fall, payload word once tready is back
+    for (int step = 0; step < 8; step++) begin
+      lead = 0.5 + step;
+      wait_idle_output(20);
+      @(posedge clk_fab);
+      #1;
+      fork
+        reset_before_edge(lead);
+      join_none
+      offer_beat(32'h0600_0001, 0, 1, taken);
+      when = $sformatf("MAP_UPDATE header offered %0.1f ns after rst_core_n fell", $realtime - 1.0 - core_reset_at);
+      if (!taken) begin
+        fail($sformatf("MAP_UPDATE header with rst_core_n falling %0.1f ns before the edge was not taken", lead));
+        s_axis_tvalid = 0;
+        s_axis_tlast = 0;
+      end
+      wait_ready_seen();
+      offer_beat(32'h0300_0001, 1, 500, taken);
+      if (!taken) fail($sformatf("%s: payload word never taken", when));
+      status_after_beat(when);
+    end
+
+    // REG_WRITE to OFFSET, rst_core_n falling before the edge of its data word
+    for (int step = 0; step < 8; step++) begin
+      lead = 0.5 + step;
+      wait_idle_output(20);
+      @(posedge clk_fab);
+      #1;
+      offer_beat(32'h0100_0000, 0, 500, taken);
+      if (!taken) fail("REG_WRITE header never taken");
+      fork
+        reset_before_edge(lead);
+      join_none
+      offer_beat(32'(step + 1), 1, 1, taken);
+      when = $sformatf("REG_WRITE data word offered %0.1f ns after rst_core_n fell", $realtime - 1.0 - core_reset_at);
+      if (!taken) begin
+        fail($sformatf("REG_WRITE data word with rst_core_n falling %0.1f ns before the edge was not taken", lead));
+        s_axis_tvalid = 0;
+        s_axis_tlast = 0;
+      end
+      wait_ready_seen();
+      status_after_beat(when);
+    end
+
+    host_delayed = 0;
+    note($sformatf("%0d beats taken in the first three clk_fab edges after rst_core_n and abandoned", abandoned_beats));
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2119,6 +2246,7 @@ module porrima_svs_tb;
         "cut_list": run_cut_list();
         "lock_after_start": run_lock_after_start();
         "stop_records": run_stop_records();
+        "reset_beat": run_reset_beat();
         default: fail({"unknown test '", name, "'"});
       endcase
     end
