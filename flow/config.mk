@@ -127,14 +127,6 @@ export GLOBAL_ROUTE_ARGS    ?= -congestion_iterations 30 -congestion_report_iter
 # 20, so clk_fab aims lower. No series cell is shorter than 0.28 ns, so a leaf
 # up to 0.33 ns early stays where it is.
 export CLOCK_BALANCE_TARGET ?= core 0.40 fab 0.30
-# Before that balance, a clock trunk net with more slew than this at its loads
-# (slow corner, global-route estimate) is split by a clkbuf_16 halfway. In
-# pass 21 the estimate read 0.56 to 0.70 ns on four clk_fab trunks, and the
-# routed extraction 1.09 ns on one of them; the clk_core trunks read 0.52 ns
-# at most. On the estimate, splitting those four moved clk_fab's latest sink
-# from 3.373 to 3.415 ns, since it counts the wire at about half the routed
-# resistance.
-export CLOCK_TRUNK_SLEW ?= 0.55
 
 # Antenna repair runs in POST_GLOBAL_ROUTE_TCL with a ratio margin, so the
 # stock pass without one is left out.

@@ -203,77 +203,6 @@ proc ::cb_insert { unit cell name } {
     -buffer_name $name -net_name ${name}_net
 }
 
-# Clock trunk nets whose loads see more than CLOCK_TRUNK_SLEW at the slow
-# corner get a clkbuf_16 halfway between the driver and its loads
-#
-# On pass 21 the tree builder left clk_fab's branch from clkbuf_3_7_0 to
-# clkbuf_4_15 as one net of about 900 um (0.36 pF). Its global-route estimate
-# gave 0.66 ns of slew at the load and its routed extraction 1.09 ns, so the
-# four sinks below it came 0.2 ns later than the estimate (3.576 ns, over the
-# 3.5 ns insertion target). A net that is slow on the estimate is slower once
-# routed, so it is split before the balance rather than after it.
-proc ::cb_trunk_repair {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set limit $::env(CLOCK_TRUNK_SLEW)
-  set_case_analysis 0 [get_ports test_mode]
-  report_checks -path_delay max > /dev/null
-  set edits {}
-  foreach inst [$block getInsts] {
-    if { ![regexp {__clkbuf_} [[$inst getMaster] getName]] || [::cb_is_leaf $inst]
-         || ![dict exists {u_clock_mux.u_scan_mux 1 u_clock_mux.u_fab_mux 1} [::cb_root $inst]] } {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if { $net == "NULL" } {
-      continue
-    }
-    set worst 0.0
-    set xs {}
-    set ys {}
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
-      lappend loads $pin
-      if { [regexp {__diode_} [[[$iterm getInst] getMaster] getName]] } {
-        continue
-      }
-      set worst [expr { max($worst, [get_property $pin slew_max]) }]
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    if { $worst > $limit && [llength $xs] > 0 } {
-      lassign [[$inst findITerm X] getAvgXY] found x0 y0
-      set x [expr { ($x0 + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu }]
-      set y [expr { ($y0 + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu }]
-      lappend edits [list [$net getName] $x $y $worst $loads]
-    }
-  }
-  unset_case_analysis [get_ports test_mode]
-  if { [llength $edits] == 0 } {
-    utl::info FLW 1166 "Clock trunks: no net over [format %.2f $limit] ns of slew."
-    return
-  }
-  global_route -start_incremental
-  set count 0
-  foreach edit $edits {
-    lassign $edit name x y worst loads
-    # With -load_pins, since insert_buffer after the driver stopped in the
-    # detailed placer's legal-position search (SIGFPE in pointOffMacro)
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $name -load_pins $loads -location [list $x $y] \
-      -buffer_name clock_trunk_$count -net_name clock_trunk_net_$count
-    utl::info FLW 1167 [format "Clock trunks: %s split at (%.1f, %.1f), %.3f ns of slew at its loads." $name $x $y $worst]
-    incr count
-  }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_trunks.rpt
-  estimate_parasitics -global_routing
-}
-
 proc ::cb_report { label survey { parasitics "global-route parasitics" } } {
   dict for {tree data} $survey {
     lassign $data latest earliest
@@ -284,7 +213,6 @@ proc ::cb_report { label survey { parasitics "global-route parasitics" } } {
 
 proc ::clock_balance {} {
   estimate_parasitics -global_routing
-  ::cb_trunk_repair
   set survey [::cb_survey]
   ::cb_report before $survey
   set inserted 0
