@@ -100,6 +100,9 @@ export CTS_CLUSTER_SIZE       = 12
 export CTS_CLUSTER_DIAMETER   = 40
 export CLOCK_LEAF_SPAN        = 80
 export CLOCK_BRANCH_CAP       = 0.08
+# A third-level branch net longer than this (um, driver to load) gets a
+# repeater halfway (post_cts.tcl)
+export CLOCK_BRANCH_LENGTH    = 850
 export CLOCK_MUX_CAP          = 0.05
 export CLOCK_SKEW_TARGET      = 0.52
 export CLOCK_SLEW_TARGET      = 0.125

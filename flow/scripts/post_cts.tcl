@@ -244,6 +244,51 @@ for { set round 1 } { $round <= 3 } { incr round } {
 }
 utl::info FLW 990 "$twins heavily loaded clock buffers got a twin."
 
+# Long third-level branches
+#
+# A third-level branch net has no trunk rule, and with one load it can run
+# 900 um.
+# In pass 21 the one from clkbuf_3_7_0_clk_fab_int_regs_t3 to clkbuf_4_15 had
+# 1.09 ns of slew at its load on the routed extraction, against 0.66 ns on the
+# global-route estimate, so clk_fab's latest sinks came 0.2 ns later than the
+# balance after global routing saw them, over the 3.5 ns insertion target. A
+# clkbuf_16 halfway along each such net longer than CLOCK_BRANCH_LENGTH um is
+# placed here, before any route exists, since a buffer put into a globally
+# routed net left the net's old route in place (pass 22).
+set split 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkbuf_3_} [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] != 1 } {
+    continue
+  }
+  set load [lindex $loads 0]
+  lassign [[$inst findITerm X] getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  if { abs($x1 - $x0) + abs($y1 - $y0) <= $::env(CLOCK_BRANCH_LENGTH) * $dbu } {
+    continue
+  }
+  set repeater [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_r"]
+  [$repeater findITerm A] connect $net
+  set repeater_net [odb::dbNet_create $block "[$net getName]_r"]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm X] connect $repeater_net
+  $load disconnect
+  $load connect $repeater_net
+  $repeater setLocation [expr { ($x0 + $x1) / 2 }] [expr { ($y0 + $y1) / 2 }]
+  $repeater setPlacementStatus PLACED
+  utl::info FLW 996 [format "Branch %s split, %.0f um." [$net getName] \
+    [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) }]]
+  incr split
+}
+if { $split > 0 } {
+  global_connect
+  detailed_placement
+}
+
 # Clock-pin slew at the typical corner
 #
 # Sign-off holds every register and SRAM clock pin to 150 ps at the typical
