@@ -148,8 +148,27 @@ foreach iterm $macro_pins {
 }
 utl::info FLW 1131 "$count SRAM outputs buffered at the pin."
 
+# Buffers that repair_design adds get size 8 at least
+#
+# This session estimates the nets that a repair adds with wire load models
+# (EST-0027), so a buffer that repair_design puts before a long wire looks
+# fine until the net is routed. In pass 23 the func_a repair put a clkbuf_1
+# (wire6163) before 1 mm of dump_data[21]'s wire, which read 5.7 ns of slew
+# and 0.31 pF once routed. set_dont_use came too late to steer it, since the
+# resizer lists its buffers once, at the first insert_buffer above.
 if { !$keep } {
+  set existing {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $existing [$inst getName]] && [regexp {^sky130_fd_sc_hd__(clk)?buf_[1246]$} $master] } {
+      replace_cell [$inst getName] sky130_fd_sc_hd__buf_8
+      utl::info FLW 1168 "[$inst getName], added by repair_design as $master, is now sky130_fd_sc_hd__buf_8."
+    }
+  }
 }
 
 # Drivers of pins still over the slew limit less the ECO margin, one buffer
