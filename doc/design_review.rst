@@ -8,8 +8,8 @@ R2-5. The review of release 1.1 gave R3-1 to R3-5, and the review of release
 R4-1 to R4-3. R4-4 was found by reasoning on the host side's rework that
 fixed R4-1 and R4-2. Each row gives the failing case, its severity, the fix now in the plan
 and the test or run that covers it. "Planned" marks a covering test or run that
-has not been run on the design yet. Bench results are from commit 5e0a999
-(twelve runs, all passing).
+has not been run on the design yet. Bench results are from pass 24's sign-off
+of commit 72a10f5 (twelve runs, all passing).
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +104,7 @@ has not been run on the design yet. Bench results are from commit 5e0a999
      - The mux's duty distortion costs the half-cycle read about 0.5 ns.
      - minor
      - In the read budget.
-     - SRAM read paths timed with the kit model's 3 ns read (3.3 ns derated) in passes 19 and 20, in sign-off and in ``make sram-reads`` at ss, tt and ff: worst +0.97 ns in pass 20 (func_a, ss, bank 0), with the distortion measured at 0.70 ns at ss; estimates, because the SRAM views are typical only
+     - SRAM read paths timed with the kit model's 3 ns read (3.3 ns derated) in passes 19, 20 and 24, in sign-off and in ``make sram-reads`` at ss, tt and ff: worst +1.16 ns in pass 24 (func_a, ss, threshold table), with the distortion measured at 0.70 ns at ss in pass 20; estimates, because the SRAM views are typical only
    * - DR-18
      - The unit estimates add to 35,000 cells.
      - minor

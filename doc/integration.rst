@@ -10,15 +10,11 @@ document, and the structure behind them in the Porrima-SVS plan.
 
 Release 1.3 is a new layout of the whole block, and the last section says
 what the SoC does to take it. The figures of the other sections come from run
-pass 20, the release build recorded in the run record of passes 18 to 20,
-except where a figure names another run. Pass 20 ran ``make signoff`` on 15
-threads from a fresh clone of commit 61b35b8. The flow ran at commit 607dc17
-from placement on and at commit 9227c32 from the ECO stage on. Its pins are
-those of releases 1.1 and 1.2. The block's own clock report failed on
-clk_fab's skew, 0.617 ns against 0.6 ns, while the insertion delay of 3.453 ns
-is within 3.5 ns (see Clock insertion), so release 1.3 is not signed off.
-The sign-off command gave SIGNOFF PASS with 29 checks, and 9 of the block's
-10 own scripts passed.
+pass 24, the release build recorded in the run record of passes 21 to 24,
+except where a figure names another run. Pass 24 ran one ``make signoff`` on
+15 threads from a fresh clone of commit 72a10f5 with an empty build folder.
+Its pins are those of releases 1.1 and 1.2. The sign-off command gave
+SIGNOFF PASS with 28 checks, and all 10 of the block's own scripts passed.
 
 Views
 -----
@@ -83,7 +79,7 @@ Pins
 
 Positions are pin centres from the lower left corner of the block. Every pin
 is where releases 1.1 and 1.2 have it (pass 10's LEF, pin shapes equal to pass
-8's), since release 1.3 places them from that placement. Pass 20's LEF has
+8's), since release 1.3 places them from that placement. Pass 24's LEF has
 the 140 frozen pins within 0.01 um of release 1.2's placement and the four
 clock pins where the floorplan script places them, and every range below
 holds. The LEF is the
@@ -154,12 +150,12 @@ our IR analysis. In release 1.1 they were not: the database's pins held every
 strap whole, so its figure of 0.05% (0.93 mV) had a supply along every strap
 and left out the drop along met5. From pass 12 on, the pins hold only the end
 squares, which the LEF always drew. Fed there, with the workload's activity
-and 6 mW for each SRAM, the static drop in pass 20 is 6.07 mV on VDD and
-6.08 mV on VSS (0.34%). The drop limit of 3% per rail covers the SoC grid and the block
+and 6 mW for each SRAM, the static drop in pass 24 is at most 6.12 mV on
+either rail (0.34%). The drop limit of 3% per rail covers the SoC grid and the block
 together, because their drops add.
 
-Power from the workload is 122.1 mW in func_a at the typical corner. It is
-the sign-off command's figure in pass 20, from the switching activity of the
+Power from the workload is 123.7 mW in func_a at the typical corner. It is
+the sign-off command's figure in pass 24, from the switching activity of the
 bench's sustained scan. The SRAMs' share, 79.0 mW,
 rests on their typical-only views and the 6 mW each that the block's limits
 give them, so it is an estimate. No workload was run in func_b. Its core
@@ -297,24 +293,24 @@ max_clock_tree_path (rising). Neither includes the OCV derate.
      - Fast mean / latest (ns)
    * - func_a
      - clk_a
-     - 3.072 / 3.264
-     - 1.684 / 1.802
-     - 1.114 / 1.192
+     - 3.092 / 3.268
+     - 1.694 / 1.806
+     - 1.121 / 1.197
    * - func_b
      - clk_b
-     - 3.094 / 3.286
-     - 1.694 / 1.811
-     - 1.120 / 1.197
+     - 3.113 / 3.290
+     - 1.702 / 1.814
+     - 1.126 / 1.202
    * - func_a, func_b
      - clk_fab
-     - 2.838 / 3.273
-     - 1.571 / 1.846
-     - 1.035 / 1.215
+     - 2.837 / 3.136
+     - 1.568 / 1.778
+     - 1.033 / 1.175
    * - shift
      - clk_scan
-     - 2.647 / 3.295
-     - 1.475 / 1.858
-     - 0.979 / 1.223
+     - 2.662 / 3.158
+     - 1.482 / 1.790
+     - 0.983 / 1.182
 
 The model's min_clock_tree_path for clk_a and clk_b is the arrival at the
 mux's synchronizers, which sit right at the pins. A tool that takes the
@@ -323,14 +319,12 @@ about 1.3 ns short of the mean at the slow corner, so use the mean from this
 table.
 
 The block's own clock report on the slow corner's SPEF, with the SDC's
-derate, gives the spread behind these figures. clk_core meets the block's
-targets of 3.5 ns of insertion and 0.6 ns of skew (0.473 ns). clk_fab meets
-the insertion target (3.453 ns in func_a and func_b, 3.477 ns in shift) but
-misses the skew target by 17 ps in every mode (0.617 ns). Its latest sink is
-the register u_rewrite.u_list0.dout1[13], and its earliest registers arrive
-at 2.836 ns in func_a. The tree was balanced on global-route parasitics, on
-which its skew read 0.414 ns. The sign-off command's setup and hold checks
-passed with this tree in every mode and corner.
+derate, gives the spread behind these figures. Both trees meet the block's
+targets of 3.5 ns of insertion and 0.6 ns of skew in every mode: clk_core
+with 0.466 ns of skew, clk_fab with 0.507 ns. clk_fab's latest sink is the
+register u_host.abort_pending. Its tree was balanced on global-route
+parasitics and again on the routed extraction. The sign-off command's setup
+and hold checks passed with these trees in every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -339,14 +333,14 @@ passed with this tree in every mode and corner.
      - clk_core latest / earliest (ns)
      - clk_fab latest / earliest (ns)
    * - func_a
-     - 3.436 / 2.962
-     - 3.453 / 2.836
+     - 3.436 / 2.969
+     - 3.310 / 2.803
    * - func_b
-     - 3.461 / 2.988
-     - 3.453 / 2.836
+     - 3.464 / 2.998
+     - 3.310 / 2.803
    * - shift
-     - 2.941 / 2.468
-     - 3.477 / 2.860
+     - 2.945 / 2.478
+     - 3.334 / 2.827
 
 Reset and test pins
 -------------------
@@ -391,13 +385,13 @@ The block has eight chains of scan flops, stitched by location.
      - 602, 602, 601, 602, 602, 601
    * - 6 and 7
      - clk_fab
-     - 443, 443
+     - 442, 442
 
 To shift, the tester holds rst_core_n and rst_fab_n high, sets test_mode and
 scan_en to 1, and clocks clk_scan at up to 20 MHz. scan_in is sampled and
 scan_out changes on the rising edge of clk_scan, with the 20.0 ns budgets
 above. clk_a and clk_b keep clocking the mux's synchronizers, which are
-outside the chains. The scan shift simulation of pass 20's routed netlist ran
+outside the chains. The scan shift simulation of pass 24's routed netlist ran
 1,220 cycles through all eight chains with no mismatch. Capture is not timed.
 
 What the views do not cover
@@ -429,7 +423,8 @@ Resets). The outline and every pin are those of releases 1.1 and 1.2: the flow
 places each pin from release 1.2's placement, and the floorplan check holds
 it there. Every other view is new: the SoC takes the Liberty models, netlist,
 SPEF, GDS and SDCs from ``build/flow/views`` of the release build, and
-repeats any flat SoC timing run. Two port rules changed: s_axis_tready now
-falls with rst_core_n itself, not at a clk_fab edge, and a cut output packet
-ends with one or two ABORT words so that its tlast falls on a word other than
-its header's length.
+repeats any flat SoC timing run. Two port rules changed: after rst_core_n
+falls, s_axis_tready can stay high for up to three clk_fab edges, and the
+beats taken there are abandoned (Reset and test pins), and a cut output
+packet ends with one or two ABORT words so that its tlast falls on a word
+other than its header's length.

@@ -349,16 +349,11 @@ view.
 The falling edge arrives late because the mux cells stretch the high phase
 (at ss, 1.76 ns falling against 1.07 ns rising from the clk_a pin through the
 port buffer, sdlclkp, OR and scan mux). On the routed block of release 1.3
-(pass 20), the worst read at ss in format A is bank 0's::
-
-    6.25 - 0.95 (macro's falling edge after the register's rising edge)
-         - 3.34 (read, derated) - 0.29 (dout wire) - 0.40 (uncertainty)
-         - 0.47 (setup) + 0.17 (reconvergence) = 0.97 ns
-
-The registers sit near the macro's dout pins, but the tree builder clocks
-them from the register tree and the macro's clock pin from a leaf buffer of
-its own, so the other 0.25 ns of the 0.95 ns is tree skew. Figures that rest
-on the typical-only SRAM view are estimates.
+(pass 24), the worst read at ss in format A is the threshold table's
+(u_grade.u_thresholds), with a read of 3.33 ns derated and +1.16 ns of slack
+to its dout1 register. The other macros read with +1.25 ns (map bank 2) to
++5.2 ns (rewrite list 0), and every read in format B has +2.7 ns or more.
+Figures that rest on the typical-only SRAM view are estimates.
 
 Map update loop
 ~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-Passes 21 to 23: the host side across rst_core_n, and clk_fab's tree
+Passes 21 to 24: the host side across rst_core_n, and clk_fab's tree
 ====================================================================
 
 Release 1.3's build (pass 20) missed clk_fab's skew (0.617 ns against 0.6
@@ -75,7 +75,7 @@ NUM_CORES=15`` at 18:04 UTC as the release build. The trunk step split the
 same four nets, but the balance after global routing then read clk_fab's
 latest sink at 3.699 ns before it acted (3.356 ns in pass 21) and could not
 bring the skew under 0.989 ns, so the run was stopped in detailed routing.
-On its global-route database, the first half of clknet_3_7_0_..._t3, from
+On its global-route database, the first half of clknet_3_7_0_clk_fab_int_regs_t3, from
 its driver to the new buffer at (1276, 1469) um, still had 0.308 pF of wire
 and its guides still ran on to the old load at (1630, 1680) um: the
 incremental global route had kept the net's old route, and the new buffer
@@ -85,4 +85,91 @@ route exists. There it acts on the third-level branch nets that have one load
 CLOCK_BRANCH_LENGTH (850 um, driver to load) gets a clkbuf_16 halfway. In pass 21's tree that covers the
 nets of 894 to 963 um, and not the trunks of the first two levels, which
 carry the wide rule.
+
+Pass 23: b0925e7, replaced
+--------------------------
+
+A fresh clone of b0925e7 (5c1cd5e reverted, the branch repeaters in) started
+``make signoff NUM_CORES=15`` at 18:38 UTC. The tree step split five clk_fab
+branches of 894 to 963 um, and the global-route estimate and the routed
+extraction now agreed on clk_fab's latest sink::
+
+    Clock balance, after repair, clk_fab: latest 3.278, earliest 2.958, skew 0.320 ns (global-route parasitics)
+    Clock balance, func_a, routed, clk_fab: latest 3.288, earliest 2.756, skew 0.532 ns (routed extraction)
+    Clock balance, func_a, routed, clk_core: latest 3.432, earliest 2.960, skew 0.472 ns (routed extraction)
+
+The ECO balance put 7 series cells before clk_fab leaves more than 0.50 ns
+early. Detailed routing and the ECO route ended with 0 markers, but the ECO
+stage's final report showed 5.7 ns of slew and 0.31 pF on net6154 in every
+scene: the func_a repair_design had added a clkbuf_1 (wire6163) in front of
+about 1 mm of dump_data[21]'s wire, on a wire-load estimate, and the net was
+routed only after it. Since that would fail the sign-off command's electrical
+check, 72a10f5 turns every buffer that the ECO's repair_design adds into a
+buf_8 at least, and pass 24 was started from it at 19:28. Pass 23's own
+sign-off step went on at the lowest priority beside pass 24, as a preview of
+the other checks.
+
+Pass 24: 72a10f5, the release build
+-----------------------------------
+
+A fresh clone of 72a10f5 with an empty build folder ran ``make signoff
+NUM_CORES=15`` from 19:28 to 21:02 UTC without a stop: the flow to GDS, the
+views, the sign-off command with ``--record`` (20:30 to 20:53) and the ten
+own scripts. Pass 23's own sign-off step shared the machine at the lowest
+priority until 19:58. The tree and the balance after global routing came out
+as in pass 23, and the ECO stage turned wire6163 into a buf_8::
+
+    Clock balance, func_a, routed, clk_fab: latest 3.288, earliest 2.756, skew 0.532 ns (routed extraction)
+    Clock balance, routed: 7 series clock buffers inserted.
+    wire6163, added by repair_design as sky130_fd_sc_hd__clkbuf_1, is now sky130_fd_sc_hd__buf_8.
+    ECO result at func_a_ss_100C_1v60: setup 0.707 ns ..., 0 max_slew violations, 0 max_capacitance violations
+
+Sign-off: **SIGNOFF PASS porrima_svs: 28 passed**; not applicable: lock,
+frozen, rebuilt, levels, faults, record. Lock is not applicable in a clone
+outside the project's folder; the release run below ran it. Own scripts: 10
+passed, 0 failed. The clock report::
+
+    func_a core    3624     14     3.436    2.969    0.466  pass (latest at u_cmd.record_count\[13\]$_DFFE_PN0P_/CLK)
+    func_a fab      886      2     3.310    2.803    0.507  pass (latest at u_host.abort_pending$_DFF_PN0_/CLK)
+    shift  fab      886      2     3.334    2.827    0.507  pass (latest at u_host.abort_pending$_DFF_PN0_/CLK)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Pass 20
+     - Pass 24
+   * - setup, func_a at ss (ns)
+     - +0.868
+     - +0.707
+   * - worst SRAM read, func_a at ss (ns)
+     - +0.971 (bank 0)
+     - +1.155 (threshold table)
+   * - hold, worst (ns)
+     - +0.052 (ff)
+     - +0.049 (shift, ff)
+   * - clk_core insertion / skew, func_a (ns)
+     - 3.436 / 0.473
+     - 3.436 / 0.466
+   * - clk_fab insertion / skew, func_a (ns)
+     - 3.453 / **0.617**
+     - 3.310 / 0.507
+   * - clock-pin slew at tt (ps)
+     - 130
+     - 128
+   * - static drop
+     - 0.338% (6.08 mV)
+     - 0.340% (6.12 mV)
+   * - synthesized cells
+     - 36,218
+     - 36,415
+   * - power, workload (mW)
+     - 122.1
+     - 123.7
+
+The worst setup path at ss is now in the sync tree (u_grade.pattern to
+u_sync.tree), 0.16 ns less than pass 20's, since the host-side change moved
+the placement. Not checked in this run: capture in test mode, and the
+fourth clk_fab edge that a rst_core_n falling too close to an edge can add
+before s_axis_tready falls, which no timed simulation covers.
 

@@ -12,9 +12,9 @@ commit.
      - Tag
      - Signed off
    * - 1.3
-     - 9227c32
-     - none
-     - no, one own script misses
+     - 72a10f5
+     - v1.3
+     - yes, pass 24; release run not yet ended
    * - 1.2
      - bfb8e88
      - v1.2
@@ -28,15 +28,23 @@ commit.
      - v1.0
      - no
 
-Release 1.3 (9227c32, not signed off)
--------------------------------------
+Release 1.3 (72a10f5, v1.3, signed off)
+-----------------------------------------
 
-Release 1.3 is pass 20's build (runs/pass18.rst), a new layout with release
-1.2's pins. Its ``make signoff`` ran the sign-off command with ``--record``
-(runs/signoff.csv), and the clock report missed clk_fab's skew. No
-``--release`` run was made, and no tag was set: a run of pass 19's build was
-stopped when pass 19 was found to have moved the pins, and pass 20 ended
-with too little time left for one before this landing.
+Release 1.3 is pass 24's build (runs/pass21.rst): one ``make signoff`` on 15
+threads from a fresh clone of 72a10f5 with an empty build folder, which gave
+SIGNOFF PASS (28 checks) and passed all ten own scripts, with signoff/pending
+empty. Its ``--record`` wrote runs/signoff.csv, committed at f81f026 with the
+pending list emptied. The tag v1.3 is on the commit that records the release
+run below; its RTL, constraints and flow are those of 72a10f5.
+
+``signoff run signoff/porrima_svs.toml --release -j 8 --out
+build/signoff/release`` was started in the main checkout at f81f026 at 20:53
+UTC, with ``build`` linked to pass 24's build folder, beside pass 24's own
+scripts, and had not ended when this was written.
+
+An earlier build of release 1.3, pass 20 at 9227c32, missed clk_fab's skew
+(0.617 ns) and had no release run; it is recorded in runs/pass18.rst.
 
 Release 1.2 (bfb8e88, not signed off)
 -------------------------------------

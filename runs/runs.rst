@@ -327,3 +327,44 @@ the slow corner unless a row says otherwise.
      - 0 router markers, drc 0
      - 36,218 cells synthesized, 0.351 mm2 cells
      - pass18.rst
+   * - pass 21
+     - d5ab8f4
+     - ``make finish views`` on 12 threads from a fresh clone, stopped in the ECO route: clk_fab 3.576 / 2.983 ns on the routed extraction (insertion over 3.5 ns)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - pass21.rst
+   * - pass 22
+     - 5c1cd5e
+     - ``make signoff`` on 15 threads from a fresh clone, stopped in detailed routing: the trunk split after global routing left old routes, clk_fab 0.989 ns of skew on the estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - pass21.rst
+   * - pass 23
+     - b0925e7
+     - ``make signoff`` on 15 threads from a fresh clone, replaced by pass 24: SIGNOFF FAIL on electrical only (a clkbuf_1 that the ECO's repair_design added, 5.7 ns of slew); clock report pass (clk_fab 3.310 / 0.507 ns)
+     - +0.707 (sign-off, ss)
+     - 0.000
+     - \-
+     - 0
+     - 0 router markers, drc 0
+     - \-
+     - pass21.rst
+   * - pass 24
+     - 72a10f5
+     - one ``make signoff`` on 15 threads from a fresh clone with an empty build folder: SIGNOFF PASS (28), own scripts 10 of 10
+     - +0.707 (sign-off, ss)
+     - 0.000
+     - +0.049 (shift, ff)
+     - 0
+     - 0 router markers, drc 0
+     - 36,415 cells synthesized, 0.354 mm2 cells
+     - pass21.rst
+
