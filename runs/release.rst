@@ -14,7 +14,7 @@ commit.
    * - 1.3
      - 72a10f5
      - v1.3
-     - yes, pass 24; release run not yet ended
+     - yes
    * - 1.2
      - bfb8e88
      - v1.2
@@ -39,9 +39,20 @@ pending list emptied. The tag v1.3 is on the commit that records the release
 run below; its RTL, constraints and flow are those of 72a10f5.
 
 ``signoff run signoff/porrima_svs.toml --release -j 8 --out
-build/signoff/release`` was started in the main checkout at f81f026 at 20:53
-UTC, with ``build`` linked to pass 24's build folder, beside pass 24's own
-scripts, and had not ended when this was written.
+build/signoff/release`` was run in the main checkout at f81f026, with
+``build`` linked to pass 24's build folder, from 20:53 to 21:35 UTC, beside
+pass 24's own scripts for its first ten minutes. It gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 2169 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS porrima_svs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Lock compared the locked limits with the specification's copy, and record
+compared 17 figures with runs/signoff.csv as pass 24 wrote it. Every other
+check passed as in pass 24's own sign-off step. Among its notes: the
+equivalence compares with scan_en = 0 and leaves the scan_out ports out, and
+crossings inside the SRAM macros are not seen.
 
 An earlier build of release 1.3, pass 20 at 9227c32, missed clk_fab's skew
 (0.617 ns) and had no release run; it is recorded in runs/pass18.rst.
